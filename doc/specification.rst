@@ -617,10 +617,11 @@ controls (``rotated_two``), the blanking flags and the phase of each lane's symb
 ``tsa_frame_sync`` drives the active correlator settings ``active_sof_threshold``
 (21 bits) and ``active_hyp_step`` (16 bits), which follow the shadow registers under
 the rule of the configuration table, and hands each accepted position to
-``tsa_header_collect`` as a candidate (``candidate_*``, with one copy of the strobe
-for each lane's multiplier). The collector streams pair sums and differences
+``tsa_header_collect`` as a candidate (``candidate_*``). The collector registers the
+candidate once more on arrival, with one copy of the strobe for each lane's
+multiplier, because frame sync is placed away from it. The collector streams pair sums and differences
 (``pair_*``) to ``tsa_slice_decoder``, with the frame's ``PHI0``, ``F_acq`` and
-position. The decoder returns the PLS code to frame sync (``pls_*``) 37 cycles after
+position. The decoder returns the PLS code to frame sync (``pls_*``) 38 cycles after
 header symbol 89 is sampled, so the next position can be predicted.
 
 Decision

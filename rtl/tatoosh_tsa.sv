@@ -198,8 +198,6 @@ module tatoosh_tsa #(
     logic [6:0]  pls_code;
     logic [12:0] pls_length;
     logic        candidate_valid;
-    logic        candidate_select_lane0;
-    logic        candidate_select_lane1;
     logic [23:0] candidate_index;
     logic [1:0]  candidate_hyp;
     logic [15:0] candidate_step;
@@ -234,8 +232,6 @@ module tatoosh_tsa #(
         .active_hyp_step         (active_hyp_step),
         .active_max_slots        (active_max_slots),
         .candidate_valid         (candidate_valid),
-        .candidate_select_lane0  (candidate_select_lane0),
-        .candidate_select_lane1  (candidate_select_lane1),
         .candidate_index         (candidate_index),
         .candidate_hyp           (candidate_hyp),
         .candidate_step          (candidate_step),
@@ -268,8 +264,6 @@ module tatoosh_tsa #(
         .header_keep         (header_keep),
         .header_index        (header_index),
         .candidate_valid     (candidate_valid),
-        .candidate_select_lane0 (candidate_select_lane0),
-        .candidate_select_lane1 (candidate_select_lane1),
         .candidate_index     (candidate_index),
         .candidate_hyp       (candidate_hyp),
         .candidate_step      (candidate_step),

@@ -28,8 +28,6 @@ module tsa_frame_sync (
     output logic [7:0]             active_max_slots,
 
     output logic                   candidate_valid,
-    (* keep *) output logic        candidate_select_lane0,
-    (* keep *) output logic        candidate_select_lane1,
     output logic [23:0]            candidate_index,
     output logic [1:0]             candidate_hyp,
     output logic [15:0]            candidate_step,
@@ -180,8 +178,6 @@ module tsa_frame_sync (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             candidate_valid <= 1'b0;
-            candidate_select_lane0 <= 1'b0;
-            candidate_select_lane1 <= 1'b0;
             candidate_index <= 24'd0;
             candidate_hyp <= 2'd0;
             candidate_step <= 16'd0;
@@ -193,8 +189,6 @@ module tsa_frame_sync (
             active_max_slots <= 8'h48;
         end else begin
             candidate_valid <= accept;
-            candidate_select_lane0 <= accept;
-            candidate_select_lane1 <= accept;
             if (accept) begin
                 active_max_slots <= max_slots_in_force;
                 candidate_index <= position_index[accept_record];

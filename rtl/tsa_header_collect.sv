@@ -10,8 +10,6 @@ module tsa_header_collect #(
     input  logic [23:0]        header_index,
 
     input  logic               candidate_valid,
-    input  logic               candidate_select_lane0,
-    input  logic               candidate_select_lane1,
     input  logic [23:0]        candidate_index,
     input  logic [1:0]         candidate_hyp,
     input  logic [15:0]        candidate_step,
@@ -33,9 +31,48 @@ module tsa_header_collect #(
 
     // The beat holding symbol p + 26 reaches the tap exactly when the phase of
     // symbol 26 is ready: the position record comes POSITION_LATENCY cycles
-    // after that beat is sampled, and the candidate register and the estimates
-    // take 17 more.
-    localparam int SYMBOL_DELAY = POSITION_LATENCY + 17;
+    // after that beat is sampled, and the two candidate registers and the
+    // estimates take 18 more.
+    localparam int SYMBOL_DELAY = POSITION_LATENCY + 18;
+
+    // Frame sync sits across the core, so the candidate is registered again here
+    // and its strobe copies drive only local loads.
+    logic               candidate_valid_local;
+    (* keep *) logic    candidate_select_lane0_local;
+    (* keep *) logic    candidate_select_lane1_local;
+    logic [23:0]        candidate_index_local;
+    logic [1:0]         candidate_hyp_local;
+    logic [15:0]        candidate_step_local;
+    logic signed [7:0]  candidate_s0_re_local;
+    logic signed [7:0]  candidate_s0_im_local;
+    logic signed [7:0]  candidate_s1_re_local;
+    logic signed [7:0]  candidate_s1_im_local;
+    logic [15:0]        candidate_theta_local;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            candidate_valid_local <= 1'b0;
+            candidate_select_lane0_local <= 1'b0;
+            candidate_select_lane1_local <= 1'b0;
+        end else begin
+            candidate_valid_local <= candidate_valid;
+            candidate_select_lane0_local <= candidate_valid;
+            candidate_select_lane1_local <= candidate_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (candidate_valid) begin
+            candidate_index_local <= candidate_index;
+            candidate_hyp_local <= candidate_hyp;
+            candidate_step_local <= candidate_step;
+            candidate_s0_re_local <= candidate_s0_re;
+            candidate_s0_im_local <= candidate_s0_im;
+            candidate_s1_re_local <= candidate_s1_re;
+            candidate_s1_im_local <= candidate_s1_im;
+            candidate_theta_local <= candidate_theta;
+        end
+    end
 
     function automatic logic [15:0] step_angle(input logic [3:0] step);
         case (step)
@@ -157,9 +194,9 @@ module tsa_header_collect #(
             header_last_sampled <= 1'b0;
         end else begin
             header_last_sampled <= last_armed & last_hit;
-            if (candidate_valid) begin
+            if (candidate_valid_local) begin
                 last_armed <= 1'b1;
-                last_index <= candidate_index[8:0] + 9'd217;
+                last_index <= candidate_index_local[8:0] + 9'd217;
             end else if (last_hit) begin
                 last_armed <= 1'b0;
             end
@@ -175,7 +212,7 @@ module tsa_header_collect #(
         if (!rst_n) begin
             setup_active <= 1'b0;
             setup_step <= 4'd0;
-        end else if (candidate_valid) begin
+        end else if (candidate_valid_local) begin
             setup_active <= 1'b1;
             setup_step <= 4'd0;
         end else if (setup_active) begin
@@ -198,12 +235,12 @@ module tsa_header_collect #(
     logic [15:0]       theta;
     logic [15:0]       phase_base;
 
-    assign hyp_factor = 4'(2 * candidate_hyp) - 4'(N_HYP - 1);
+    assign hyp_factor = 4'(2 * candidate_hyp_local) - 4'(N_HYP - 1);
 
     always_ff @(posedge clk) begin
-        if (candidate_valid) begin
-            hyp_step <= 16'($signed(candidate_step) * hyp_factor);
-            theta <= candidate_theta;
+        if (candidate_valid_local) begin
+            hyp_step <= 16'($signed(candidate_step_local) * hyp_factor);
+            theta <= candidate_theta_local;
         end
         if (setup_active && setup_step == 4'd0) begin
             phase_base <= theta + (hyp_step << 4) + (hyp_step << 3) + (hyp_step << 1) + 16'd2048;
@@ -213,8 +250,8 @@ module tsa_header_collect #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             header_position <= 24'd0;
-        end else if (candidate_valid) begin
-            header_position <= candidate_index;
+        end else if (candidate_valid_local) begin
+            header_position <= candidate_index_local;
         end
     end
 
@@ -276,14 +313,14 @@ module tsa_header_collect #(
     logic signed [16:0] product_sum [2];
     logic [1:0]         product_active;
 
-    // each lane's operand select is its own copy of candidate_valid, to keep the
+    // each lane's operand select is its own copy of the candidate strobe, to keep the
     // select's fanout off the multiplier path
     always_comb begin
-        if (candidate_select_lane0) begin
-            multiply_a[0] = candidate_s1_re;
-            multiply_b[0] = candidate_s0_re;
-            multiply_c[0] = candidate_s1_im;
-            multiply_d[0] = candidate_s0_im;
+        if (candidate_select_lane0_local) begin
+            multiply_a[0] = candidate_s1_re_local;
+            multiply_b[0] = candidate_s0_re_local;
+            multiply_c[0] = candidate_s1_im_local;
+            multiply_d[0] = candidate_s0_im_local;
             multiply_e[0] = 17'sd0;
         end else begin
             multiply_a[0] = rotate_data[0][7:0];
@@ -292,12 +329,12 @@ module tsa_header_collect #(
             multiply_d[0] = rotate_coefficient[0][7:0];
             multiply_e[0] = 17'sd128;
         end
-        if (candidate_select_lane1) begin
-            multiply_a[1] = candidate_s1_im;
-            multiply_b[1] = candidate_s0_re;
-            multiply_c[1] = candidate_s1_re;
-            multiply_d[1] = ~candidate_s0_im;
-            multiply_e[1] = 17'(candidate_s1_re);
+        if (candidate_select_lane1_local) begin
+            multiply_a[1] = candidate_s1_im_local;
+            multiply_b[1] = candidate_s0_re_local;
+            multiply_c[1] = candidate_s1_re_local;
+            multiply_d[1] = ~candidate_s0_im_local;
+            multiply_e[1] = 17'(candidate_s1_re_local);
         end else begin
             multiply_a[1] = rotate_data[1][7:0];
             multiply_b[1] = rotate_coefficient[1][15:8];
@@ -339,7 +376,7 @@ module tsa_header_collect #(
         if (!rst_n) begin
             product_active <= 2'b00;
         end else begin
-            product_active <= candidate_valid ? 2'b00 : rotate_active;
+            product_active <= candidate_valid_local ? 2'b00 : rotate_active;
         end
     end
 
@@ -372,7 +409,7 @@ module tsa_header_collect #(
     end
 
     always_ff @(posedge clk) begin
-        if (candidate_valid) begin
+        if (candidate_valid_local) begin
             difference_x <= multiply_result[0];
             difference_y <= multiply_result[1];
             angle_negative <= multiply_result[0][16];
@@ -392,15 +429,15 @@ module tsa_header_collect #(
     logic               sum_turn_up;
     logic               sum_turn_down;
 
-    assign sum_re = 9'(candidate_s0_re) + 9'(candidate_s1_re);
-    assign sum_im = 9'(candidate_s0_im) + 9'(candidate_s1_im);
+    assign sum_re = 9'(candidate_s0_re_local) + 9'(candidate_s1_re_local);
+    assign sum_im = 9'(candidate_s0_im_local) + 9'(candidate_s1_im_local);
     assign sum_turn_up = ~sum_y[10];
     assign sum_turn_down = sum_y[10];
     assign sum_shifted_x = sum_x >>> setup_step;
     assign sum_shifted_y = sum_y >>> setup_step;
 
     always_ff @(posedge clk) begin
-        if (candidate_valid) begin
+        if (candidate_valid_local) begin
             sum_x <= sum_re[8] ? -11'(sum_re) : 11'(sum_re);
             sum_y <= sum_re[8] ? -11'(sum_im) : 11'(sum_im);
         end else if (cordic_running) begin
@@ -417,10 +454,10 @@ module tsa_header_collect #(
     logic [28:0] angle_step_scaled;
 
     // step angles looked up one cycle ahead
-    assign next_step = candidate_valid ? 4'd0 : setup_step + 4'd1;
+    assign next_step = candidate_valid_local ? 4'd0 : setup_step + 4'd1;
 
     always_ff @(posedge clk) begin
-        if (candidate_valid || cordic_running) begin
+        if (candidate_valid_local || cordic_running) begin
             angle_step <= step_angle(next_step);
             angle_step_scaled <= step_angle_scaled(next_step);
         end
@@ -453,7 +490,7 @@ module tsa_header_collect #(
     end
 
     always_ff @(posedge clk) begin
-        if (candidate_valid) begin
+        if (candidate_valid_local) begin
             angle_base <= sum_re[8] ? 16'h8000 : 16'h0000;
         end else if (cordic_running) begin
             angle_base <= angle_base + (angle_step ^ {16{sum_turn_down}}) + 16'(sum_turn_down)
