@@ -618,8 +618,8 @@ controls (``rotated_two``), the blanking flags and the phase of each lane's symb
 (21 bits) and ``active_hyp_step`` (16 bits), which follow the shadow registers under
 the rule of the configuration table, and hands each accepted position to
 ``tsa_header_collect`` as a candidate (``candidate_*``). The collector registers the
-candidate once more on arrival, with one copy of the strobe for each lane's
-multiplier, because frame sync is placed away from it. The collector streams pair sums and differences
+candidate once more on arrival, because frame sync is placed away from it, and loads
+the operands of ``D`` into its multiplier registers as the candidate arrives. The collector streams pair sums and differences
 (``pair_*``) to ``tsa_slice_decoder``, with the frame's ``PHI0``, ``F_acq`` and
 position. The decoder returns the PLS code to frame sync (``pls_*``) 38 cycles after
 header symbol 89 is sampled, so the next position can be predicted.
@@ -755,7 +755,8 @@ the header collector, the slice decoder, the context controller and the loops si
 the centre below the context SRAM. The derotation pipeline runs east between the two
 macro pairs. Only the ``pclk`` side of the APB block sits in the northeast; its core
 side sits in the centre beside its consumers, so that no ``clk`` sink lies in the far
-corner.
+corner. Its registers are held there by an exclusive fence, 1.5:1 and sized for them
+at half density, centred at half the core width and 55% of its height.
 
 Signals are routed on Metal1 to Metal5. The power grid uses Metal1 rails, Metal5
 straps that also cross the SRAMs' Metal4 supply pins (``VDD!``, ``VDDARRAY!``,
@@ -794,12 +795,26 @@ fast corners with 50 ps. ``pclk`` is 20 ns with 600 ps of setup uncertainty. In 
      - bounded to 8.333 ns with hold cut; the commit toggle passes three stages, so
        the held data is stable for at least two ``clk`` periods before it is loaded
 
-The clock tree is designed rather than stock. A trunk of large buffers runs from the
-southwest corner east above the macro pairs, with taps that feed balanced local trees.
+The clock tree is designed rather than stock. The kit's fanout limit of 8 binds clock
+buffers too, so the number of buffer stages, not the wire, sets most of the insertion
+delay, and the tree is built to the least depth. A trunk of ``sg13g2_buf_16`` runs
+from the port buffer at the southwest corner north beside the replay pair and east
+above the macro pairs to the weighted middle of the sinks, with a repeater about every
+1,000 um. Below it the sinks are halved across the longer side of their spread until
+each group fits one buffer of eight loads, and every level has the same count of
+stages, so every register is the same number of buffers below the port. Each clock
+gate drives one buffer beside it, which drives the gate's own tree, and joins the
+main tree as many levels up as its tree is deep. The SRAM clock pins join one level
+up, so they are clocked one stage (about 0.2 ns) ahead of their register banks. Early
+branches then get delay buffers ahead of their root until they lie within 0.3 ns of
+the latest. Clock nets are routed on Metal4 and Metal5, whose resistance per micron
+is a quarter of Metal2's. ``pclk`` has the stock tree below its port buffer and its
+clock gates.
+
 The limits are 2.7 ns of insertion delay and 0.6 ns of skew over every ``clk`` sink,
 SRAM clock pins included, measured at the slow corner. The 2.7 ns cap matches the
 front end's launch registers, so the tree cannot grow to reach far loads, and the
-core side of the APB block is kept in the centre for that reason.
+core side of the APB block is fenced in the centre for that reason.
 
 Power grid
 ----------

@@ -35,11 +35,8 @@ module tsa_header_collect #(
     // estimates take 18 more.
     localparam int SYMBOL_DELAY = POSITION_LATENCY + 18;
 
-    // Frame sync sits across the core, so the candidate is registered again here
-    // and its strobe copies drive only local loads.
+    // frame sync sits across the core, so the candidate is registered again here
     logic               candidate_valid_local;
-    (* keep *) logic    candidate_select_lane0_local;
-    (* keep *) logic    candidate_select_lane1_local;
     logic [23:0]        candidate_index_local;
     logic [1:0]         candidate_hyp_local;
     logic [15:0]        candidate_step_local;
@@ -52,12 +49,8 @@ module tsa_header_collect #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             candidate_valid_local <= 1'b0;
-            candidate_select_lane0_local <= 1'b0;
-            candidate_select_lane1_local <= 1'b0;
         end else begin
             candidate_valid_local <= candidate_valid;
-            candidate_select_lane0_local <= candidate_valid;
-            candidate_select_lane1_local <= candidate_valid;
         end
     end
 
@@ -283,15 +276,30 @@ module tsa_header_collect #(
     assign coarse0 = {stream_phase[23:22] + {scramble0, offset0[0]}, stream_phase[21:20]};
     assign coarse1 = {phase1[3:2] + {scramble1, offset1[0]}, phase1[1:0]};
 
-    logic [15:0] rotate_data [2];
-    logic [15:0] rotate_coefficient [2];
-    logic [1:0]  rotate_active;
+    // In the candidate cycle the same registers hold the operands of D, loaded as
+    // the candidate arrives, so that no select lies between them and the multipliers.
+    // The rotation result of that cycle is dropped.
+    logic [15:0]        rotate_data [2];
+    logic [15:0]        rotate_coefficient [2];
+    logic signed [16:0] rotate_offset [2];
+    logic [1:0]         rotate_active;
 
     always_ff @(posedge clk) begin
-        rotate_data[0] <= tap_data[15:0];
-        rotate_data[1] <= tap_data[31:16];
-        rotate_coefficient[0] <= coarse_table(coarse0);
-        rotate_coefficient[1] <= coarse_table(coarse1);
+        if (candidate_valid) begin
+            rotate_data[0] <= {candidate_s1_im, candidate_s1_re};
+            rotate_data[1] <= {candidate_s1_re, candidate_s1_im};
+            rotate_coefficient[0] <= {candidate_s0_re, candidate_s0_im};
+            rotate_coefficient[1] <= {candidate_s0_re, ~candidate_s0_im};
+            rotate_offset[0] <= 17'sd0;
+            rotate_offset[1] <= 17'(candidate_s1_re);
+        end else begin
+            rotate_data[0] <= tap_data[15:0];
+            rotate_data[1] <= tap_data[31:16];
+            rotate_coefficient[0] <= coarse_table(coarse0);
+            rotate_coefficient[1] <= coarse_table(coarse1);
+            rotate_offset[0] <= 17'sd128;
+            rotate_offset[1] <= 17'sd128;
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -313,34 +321,13 @@ module tsa_header_collect #(
     logic signed [16:0] product_sum [2];
     logic [1:0]         product_active;
 
-    // each lane's operand select is its own copy of the candidate strobe, to keep the
-    // select's fanout off the multiplier path
     always_comb begin
-        if (candidate_select_lane0_local) begin
-            multiply_a[0] = candidate_s1_re_local;
-            multiply_b[0] = candidate_s0_re_local;
-            multiply_c[0] = candidate_s1_im_local;
-            multiply_d[0] = candidate_s0_im_local;
-            multiply_e[0] = 17'sd0;
-        end else begin
-            multiply_a[0] = rotate_data[0][7:0];
-            multiply_b[0] = rotate_coefficient[0][15:8];
-            multiply_c[0] = rotate_data[0][15:8];
-            multiply_d[0] = rotate_coefficient[0][7:0];
-            multiply_e[0] = 17'sd128;
-        end
-        if (candidate_select_lane1_local) begin
-            multiply_a[1] = candidate_s1_im_local;
-            multiply_b[1] = candidate_s0_re_local;
-            multiply_c[1] = candidate_s1_re_local;
-            multiply_d[1] = ~candidate_s0_im_local;
-            multiply_e[1] = 17'(candidate_s1_re_local);
-        end else begin
-            multiply_a[1] = rotate_data[1][7:0];
-            multiply_b[1] = rotate_coefficient[1][15:8];
-            multiply_c[1] = rotate_data[1][15:8];
-            multiply_d[1] = rotate_coefficient[1][7:0];
-            multiply_e[1] = 17'sd128;
+        for (int l = 0; l < 2; l++) begin
+            multiply_a[l] = rotate_data[l][7:0];
+            multiply_b[l] = rotate_coefficient[l][15:8];
+            multiply_c[l] = rotate_data[l][15:8];
+            multiply_d[l] = rotate_coefficient[l][7:0];
+            multiply_e[l] = rotate_offset[l];
         end
     end
 

@@ -418,12 +418,28 @@ module tsa_slice_decoder (
         end
     end
 
-    // select decision; the mask is read in the decision cycle so that a load at the
-    // same edge is not yet seen
-    logic slice_done;
+    // the identifier is registered before the mask select, since the 256-bit mask
+    // sits in the shadow registers away from the decoder
+    logic       slice_done;
+    logic       decide;
+    logic [7:0] decide_word;
 
     assign slice_done = best_done & best_slice;
 
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decide <= 1'b0;
+            decide_word <= 8'd0;
+        end else begin
+            decide <= slice_done;
+            if (slice_done) begin
+                decide_word <= winner_word;
+            end
+        end
+    end
+
+    // select decision; the mask is read in the decision cycle so that a load at the
+    // same edge is not yet seen
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             decision_valid <= 1'b0;
@@ -437,14 +453,14 @@ module tsa_slice_decoder (
             decision_frequency <= 24'd0;
             status_decision_latency <= 8'd0;
         end else begin
-            decision_valid <= slice_done & pls_valid;
-            event_invalid <= slice_done & ~pls_valid;
-            if (slice_done && pls_valid) begin
+            decision_valid <= decide & pls_valid;
+            event_invalid <= decide & ~pls_valid;
+            if (decide && pls_valid) begin
                 decision_index <= header_position;
                 decision_length <= pls_length;
                 decision_code <= pls_code;
-                decision_slice <= winner_word;
-                decision_selected <= config_mask[winner_word] & config_loaded;
+                decision_slice <= decide_word;
+                decision_selected <= config_mask[decide_word] & config_loaded;
                 decision_phase <= header_phase;
                 decision_frequency <= header_frequency;
                 status_decision_latency <= latency_count == 8'hFF ? 8'hFF : latency_count + 8'd1;
