@@ -169,6 +169,21 @@ SIGNOFF_CONFIG ?= signoff/tatoosh_tsa.toml
 early: $(FLOW_DIR)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_DIR)/early
 
+# the whole sign-off: the routed design and its views, the command on every check, then the own checks and
+# their self-tests; every part runs, and the target fails when any part failed
+SIGNOFF_OUT ?= $(FLOW_DIR)/signoff
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: signoff
+signoff: gds views $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+		-D synth=$(FLOW_DIR)/1_synth.v -D odb=$(FLOW_DIR)/6_final.odb -D gds=$(FLOW_DIR)/6_final.gds || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-selftest check-floorplan CLOCK_ODB=$(FLOW_DIR)/6_final.odb \
+		CLOCK_SPEF=$(FLOW_DIR)/6_final.spef || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAILED, see $(SIGNOFF_OUT) and the checks above"; fi; \
+	exit $$status
+
 # the floorplan check must fail on a database with a turned macro, a moved clock pin and a flop without scan
 check-floorplan-bad: $(FLOW_DIR)/3_1_global_place.odb
 	@mkdir -p $(FLOW_DIR)/bad $(LOG_DIR)
@@ -177,6 +192,7 @@ check-floorplan-bad: $(FLOW_DIR)/3_1_global_place.odb
 	grep -q "^FAIL  replay pair face to face" $(LOG_DIR)/check_floorplan_bad.log
 	grep -q "^FAIL  clock and core reset" $(LOG_DIR)/check_floorplan_bad.log
 	grep -q "^FAIL  .* flops, 1 without scan" $(LOG_DIR)/check_floorplan_bad.log
+	grep -q "^FAIL  apb core side: 1 of" $(LOG_DIR)/check_floorplan_bad.log
 	@grep "^FAIL" $(LOG_DIR)/check_floorplan_bad.log
 
 # own checks the sign-off command does not make

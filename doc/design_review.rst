@@ -98,9 +98,11 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        0.2 ns of insertion margin.
      - medium
      - Only the ``pclk`` side sits in the northeast; the core side sits in the centre
-       beside its consumers. Not in the floorplan yet: a region for the 746 core-side
-       registers stopped timing-driven placement (run r04).
-     - open; clock tree run reporting insertion and skew over every ``clk`` sink
+       beside its consumers, in a fence of its own. The first region stopped
+       timing-driven placement (run r04); the nets of over 1,000 loads are now left
+       unbuffered until placement ends.
+     - run r06: every one of the 743 core-side registers inside the centre
+       (``make check-floorplan``), and ``make check-clock`` over every ``clk`` sink
    * - R11
      - Each derotator I and Q bit feeds two 12x14 multipliers (28 inputs), over the
        24-sink limit.

@@ -6,6 +6,7 @@ XPROP_ROOT ?= .
 FANOUT_ODB ?= $(FLOW_DIR)/3_2_place.odb
 PLACED_ODB ?= $(FLOW_DIR)/3_2_place.odb
 CLOCK_ODB ?= $(FLOW_DIR)/4_1_cts.odb
+CLOCK_SPEF ?=
 SCAN_NETLIST ?= $(FLOW_DIR)/6_final.v
 SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
 
@@ -24,7 +25,7 @@ check-fanout:
 	FANOUT_ODB=$(FANOUT_ODB) $(OPENROAD) scripts/check_fanout.tcl
 
 check-clock:
-	CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) scripts/check_clock_tree.tcl
+	CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) $(OPENROAD) scripts/check_clock_tree.tcl
 
 check-scan:
 	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_REPORT=$(SCAN_REPORT) python3 scripts/check_scan_shift.py

@@ -4,6 +4,9 @@ source flow/repair.tcl
 
 read_db $::env(FLOW_DIR)/3_2_place.odb
 source $::env(RC_SETTINGS)
+
+# clock nets are routed on Metal4 and Metal5
+set_wire_rc -clock -layer Metal4
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports {test_mode scan_en}]
 
@@ -101,127 +104,218 @@ foreach inst [$block getInsts] {
     }
 }
 
-# the trunk runs east just above the macro pairs
+# The clk tree is built here level by level, because the kit's fanout limit of 8 makes depth the main
+# cost of insertion delay. A net at depth d carries sinks whose registers lie d buffers further down,
+# so every register sits the same number of stages below the port. A register pin has height 0, an
+# sram clock pin height 1 (it is clocked one stage early, for its read path), and a clock gate the
+# depth of its own tree plus one.
+set leaf_cell sg13g2_buf_8
+set node_cell sg13g2_buf_16
+
+# macro outlines with their halo, where no buffer can stand
+set blockages {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {$::env(MACRO_HALO) + 2.0}]
+        lappend blockages [list [expr {[$box xMin] / double($dbu) - $halo}] [expr {[$box yMin] / double($dbu) - $halo}] \
+            [expr {[$box xMax] / double($dbu) + $halo}] [expr {[$box yMax] / double($dbu) + $halo}]]
+    }
+}
+
+proc free_location {x y} {
+    foreach box $::blockages {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+            set moves [lsort -command {apply {{a b} {expr {abs([lindex $a 0]) + abs([lindex $a 1]) < abs([lindex $b 0]) + abs([lindex $b 1]) ? -1 : 1}}}} $moves]
+            lassign [lindex $moves 0] dx dy
+            return [free_location [expr {$x + $dx}] [expr {$y + $dy}]]
+        }
+    }
+    return [list $x $y]
+}
+
+# a sink is {iterm height weight x y}; the weight counts register slots, 8^height
+proc sink {iterm height} {
+    lassign [pin_xy $iterm] x y
+    return [list $iterm $height [expr {8 ** $height}] $x $y]
+}
+
+proc total_weight {sinks} {
+    set sum 0
+    foreach item $sinks {
+        incr sum [lindex $item 2]
+    }
+    return $sum
+}
+
+proc weighted_centroid {sinks} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set sum 0
+    foreach item $sinks {
+        lassign $item iterm height weight x y
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+        incr sum $weight
+    }
+    return [list [expr {$sum_x / $sum}] [expr {$sum_y / $sum}]]
+}
+
+# splits sinks into count groups of about equal weight, halving across the longer side each time
+proc bisect {sinks count} {
+    if {$count <= 1 || [llength $sinks] <= 1} {
+        return [list $sinks]
+    }
+    set xs [lmap item $sinks {lindex $item 3}]
+    set ys [lmap item $sinks {lindex $item 4}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 3 : 4}]
+    set sinks [lsort -real -index $axis $sinks]
+    set first_count [expr {$count / 2}]
+    set target [expr {[total_weight $sinks] * $first_count / double($count)}]
+    set sum 0
+    set cut 0
+    foreach item $sinks {
+        if {$sum + [lindex $item 2] / 2.0 > $target && $cut > 0} {
+            break
+        }
+        incr sum [lindex $item 2]
+        incr cut
+    }
+    set cut [expr {min($cut, [llength $sinks] - 1)}]
+    return [concat [bisect [lrange $sinks 0 [expr {$cut - 1}]] $first_count] \
+                   [bisect [lrange $sinks $cut end] [expr {$count - $first_count}]]]
+}
+
+# drives the sinks from net through depth levels of buffers; sinks of that height stay on the net itself
+set ::tree_buffers 0
+set ::overfull_nets 0
+set ::late_sinks 0
+proc build_level {net sinks depth prefix {cell ""}} {
+    set direct {}
+    set rest {}
+    foreach item $sinks {
+        set height [lindex $item 1]
+        if {$height == $depth} {
+            lappend direct $item
+        } elseif {$height < $depth} {
+            lappend rest $item
+        } else {
+            lappend direct $item
+            incr ::late_sinks
+        }
+    }
+    set free [expr {8 - [llength $direct]}]
+    if {$free < 0 || ($free == 0 && [llength $rest] > 0)} {
+        incr ::overfull_nets
+    }
+    if {[llength $rest] == 0} {
+        return
+    }
+    set count [expr {min(max($free, 1), int(ceil([total_weight $rest] / (0.9 * 8 ** $depth))))}]
+    if {$count < 1} {
+        error "no room below [$net getName] for [llength $rest] sinks"
+    }
+    set index 0
+    foreach group [bisect $rest $count] {
+        if {$cell eq ""} {
+            set cell [expr {$depth == 1 ? $::leaf_cell : $::node_cell}]
+        }
+        set location [free_location {*}[weighted_centroid $group]]
+        set inst [branch ${prefix}_$index $cell $location [lmap item $group {lindex $item 0}] $net]
+        incr ::tree_buffers
+        build_level [driven_net $inst] $group [expr {$depth - 1}] ${prefix}_$index
+        incr index
+    }
+}
+
+# the shallowest depth with a fifth of its room to spare, for uneven groups
+proc depth_for {sinks} {
+    set weight [total_weight $sinks]
+    if {$weight <= 8} {
+        return 0
+    }
+    set depth 1
+    while {0.8 * 8 ** ($depth + 1) < $weight} {
+        incr depth
+    }
+    return $depth
+}
+
+# gated trees first: a buffer beside each gate drives its tree, since the gate is a single-strength cell
+set root_sinks {}
+set gate_index 0
+set built_gates {}
+foreach iterm [load_pins $clk_root] {
+    set inst [$iterm getInst]
+    if {[is_clock_gate $inst]} {
+        set gated_net [driven_net $inst]
+        set gated [lmap pin [load_pins $gated_net] {sink $pin 0}]
+        set depth [depth_for $gated]
+        lassign [pin_xy [$inst findITerm GCLK]] x y
+        set drive [branch clk_gate_$gate_index $node_cell [free_location $x [expr {$y + 4.0}]] [load_pins $gated_net]]
+        build_level [driven_net $drive] $gated $depth clk_gate_$gate_index
+        lappend root_sinks [sink $iterm [expr {$depth + 2}]]
+        lappend built_gates [$inst getName]
+        incr gate_index
+    } elseif {[[$inst getMaster] isBlock]} {
+        lappend root_sinks [sink $iterm 1]
+    } else {
+        lappend root_sinks [sink $iterm 0]
+    }
+}
+puts "clock gates: $gate_index, with [tcl::mathfunc::max {*}[lmap item $root_sinks {lindex $item 1}]] levels at the deepest"
+
+# trunk: from the port buffer in the southwest corner north beside the replay pair, then east above the
+# macro pairs to the weighted middle of every sink, with a repeater about every 1000 um
 set pair_top 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
         set pair_top [expr {max($pair_top, [[$inst getBBox] yMax] / double($dbu))}]
     }
 }
-set trunk_y [expr {$pair_top + $::env(MACRO_HALO) + 10.0}]
-set trunk_cell sg13g2_buf_16
-
-# feed from the southwest corner, north beside the replay pair, then east to the middle of the core
+lassign [weighted_centroid $root_sinks] middle_x middle_y
+lassign [pin_xy [$clk_root getFirstOutput]] port_x port_y
+set trunk_y [expr {max($middle_y, $pair_top + $::env(MACRO_HALO) + 10.0)}]
 set feed_x [expr {$core_left + 40.0}]
-set middle_x [expr {$core_left + $core_width / 2}]
-set port_y [expr {[[[[$clk_root getFirstOutput] getInst] getBBox] yMin] / double($dbu)}]
 set rise [expr {$trunk_y - $port_y}]
-set feed_length [expr {$rise + $middle_x - $feed_x}]
-set feed_stages [expr {int(ceil($feed_length / 900.0))}]
-set net $clk_root
-for {set stage 1} {$stage <= $feed_stages} {incr stage} {
-    set feed_input $net
-    set along [expr {$feed_length * $stage / $feed_stages}]
+set trunk_length [expr {$rise + abs($middle_x - $feed_x) + abs($middle_y - $trunk_y)}]
+set trunk_stages [expr {max(1, int(ceil($trunk_length / 1000.0)))}]
+set trunk_input $clk_root
+set trunk_nets {}
+for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
+    set along [expr {$trunk_length * $stage / $trunk_stages}]
     if {$along <= $rise} {
         set location [list $feed_x [expr {$port_y + $along}]]
-    } else {
+    } elseif {$along <= $rise + abs($middle_x - $feed_x)} {
         set location [list [expr {$feed_x + $along - $rise}] $trunk_y]
+    } else {
+        set location [list $middle_x [expr {$trunk_y + ($middle_y > $trunk_y ? 1 : -1) * ($along - $rise - abs($middle_x - $feed_x))}]]
     }
-    set net [driven_net [branch clk_feed_$stage $trunk_cell $location [load_pins $net]]]
+    set pins [expr {$stage == 1 ? [lmap item $root_sinks {lindex $item 0}] : [load_pins $trunk_input]}]
+    set inst [branch clk_trunk_$stage $node_cell [free_location {*}$location] $pins $trunk_input]
+    set trunk_input [driven_net $inst]
 }
 
-# clock gates run a gate deeper than the taps, so they branch off higher up: the gates of the west half through
-# a buffer off the middle of the trunk, those of the east half straight from the feed's first stage to their
-# middle in two stages, then on buffers by position, at most eight gates to a buffer
-set gates [lmap iterm [load_pins $net] {expr {[is_clock_gate [$iterm getInst]] ? $iterm : [continue]}}]
-set west [lmap iterm $gates {expr {[lindex [pin_xy $iterm] 0] < $middle_x ? $iterm : [continue]}}]
-set east [lmap iterm $gates {expr {[lindex [pin_xy $iterm] 0] < $middle_x ? [continue] : $iterm}}]
-if {[llength $west] > 0} {
-    branch clk_gates_west $trunk_cell [centroid $west] $west
-}
-lassign [centroid $east] east_x east_y
-lassign [pin_xy [lindex [load_pins $feed_input] 0]] from_x from_y
-branch clk_gates_feed_1 $trunk_cell [list [expr {($from_x + $east_x) / 2}] [expr {($from_y + $east_y) / 2}]] $east $feed_input
-branch clk_gates_feed_2 $trunk_cell [list $east_x $east_y] $east
-set east [lsort -command {apply {{a b} {expr {[lindex [pin_xy $a] 0] < [lindex [pin_xy $b] 0] ? -1 : 1}}}} $east]
-set groups [expr {int(ceil([llength $east] / 8.0))}]
-for {set group 0} {$group < $groups} {incr group} {
-    set chosen [lrange $east [expr {$group * [llength $east] / $groups}] [expr {($group + 1) * [llength $east] / $groups - 1}]]
-    branch clk_gates_east_$group $trunk_cell [centroid $chosen] $chosen
-}
+# the largest gated trees are taller than the rest and join the top directly, a stage late, which the
+# balancing below takes up
+set root_depth [depth_for [lmap item $root_sinks {expr {[lindex $item 1] > 4 ? [lreplace $item 2 2 4096] : $item}}]]
+build_level $trunk_input $root_sinks $root_depth clk_branch
+puts "clk tree: $trunk_stages trunk stages, depth $root_depth below the trunk, $::tree_buffers buffers, $::overfull_nets nets over 8 loads, $::late_sinks taller sinks"
 
-# balanced trunk: two halvings of the core width end in one node over each quarter of the core
-set trunk_levels 2
-set columns [expr {2 << $trunk_levels}]
-set column_width [expr {$core_width / $columns}]
-set nodes [list [list $net $middle_x $core_width]]
-for {set level 1} {$level <= $trunk_levels} {incr level} {
-    set next {}
-    foreach node $nodes {
-        lassign $node parent_net center span
-        set half [expr {$span / 2}]
-        foreach side {0 1} {
-            set child_center [expr {$center + ($side ? $half / 2 : -$half / 2)}]
-            set pins {}
-            foreach iterm [load_pins $parent_net] {
-                if {([lindex [pin_xy $iterm] 0] >= $center) == $side && ![string match clk_* [[$iterm getInst] getName]]} {
-                    lappend pins $iterm
-                }
-            }
-            set quarter [expr {int(($child_center - $core_left) / $half)}]
-
-
-            set inst [branch clk_trunk_${level}_$quarter $trunk_cell [list $child_center $trunk_y] $pins]
-            lappend next [list [driven_net $inst] $child_center $half]
-        }
-    }
-    set nodes $next
-}
-
-# below each quarter node: taps for the registers south and north of the trunk in each of its two columns,
-# and a short branch for the sram clocks
-set sram_stages 2
-set tap_nets {}
-foreach node $nodes {
-    lassign $node net center
-    set groups [dict create]
-    set srams {}
-    foreach iterm [load_pins $net] {
-        lassign [pin_xy $iterm] x y
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend srams $iterm
-            continue
-        }
-        set column [expr {int(($x - $core_left) / $column_width)}]
-        set band [expr {$y < $trunk_y ? "south" : "north"}]
-        dict lappend groups ${column}_$band $iterm
-    }
-    dict for {group pins} $groups {
-        set inst [branch clk_tap_$group $trunk_cell [centroid $pins] $pins]
-        lappend tap_nets [[driven_net $inst] getName]
-    }
-    if {[llength $srams] > 0} {
-        lassign [centroid $srams] x y
-        set column [expr {int(($x - $core_left) / $column_width)}]
-        for {set stage 1} {$stage <= $sram_stages} {incr stage} {
-            set step_y [expr {$y + ($trunk_y - $y) * ($sram_stages - $stage) / $sram_stages}]
-            set inst [branch clk_sram_${column}_$stage $trunk_cell [list $x $step_y] $srams]
-            set srams [load_pins [driven_net $inst]]
-        }
-    }
-}
-
-# local trees under the taps, the gated branches and pclk
-set tree_nets $tap_nets
+# pclk keeps the stock tree below its port buffer, and below each of its clock gates, which the tree
+# builder leaves bare unless they are listed
+set pclk_nets [list [[dict get $roots pclk] getName]]
 foreach inst [$block getInsts] {
-    if {[is_clock_gate $inst]} {
-        lappend tree_nets [[driven_net $inst] getName]
+    if {[is_clock_gate $inst] && [$inst getName] ni $built_gates} {
+        lappend pclk_nets [[driven_net $inst] getName]
     }
 }
-lappend tree_nets [[dict get $roots pclk] getName]
-
 global_connect
-clock_tree_synthesis -clk_nets [join $tree_nets] \
+clock_tree_synthesis -clk_nets [join $pclk_nets] \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
     -apply_ndr none

@@ -9,7 +9,7 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 set route_args [list -droute_end_iter 64 -output_drc $::env(REPORT_DIR)/detail_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 

@@ -7,8 +7,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# signals and clocks on Metal2 to Metal5, with Metal1 left to pin access and the rails
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# signals on Metal2 to Metal5, with Metal1 left to pin access and the rails; clocks on the low-resistance
+# Metal4 and Metal5, which have a quarter of the resistance of Metal2 per micron
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # capacity held back from each layer; crowding Metal2 slows the detailed router most
 set_global_routing_layer_adjustment Metal2 0.65

@@ -64,7 +64,7 @@ proc clock_branch {iterm} {
         }
         set inst [$driver getInst]
         set name [$inst getName]
-        if {[regexp {^clk_(tap|sram|trunk|feed|gates)_} $name] || [string match sg13g2_*gcp_* [[$inst getMaster] getName]]} {
+        if {[regexp {^clk_branch_[0-9]+_[0-9]+$} $name] || [string match sg13g2_*gcp_* [[$inst getMaster] getName]]} {
             return $name
         }
         set iterm [lindex [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0]

@@ -20,4 +20,9 @@ set flop [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dfrbpq_1] p
 $flop setLocation [[$block getCoreArea] xMin] [[$block getCoreArea] yMin]
 $flop setPlacementStatus PLACED
 
+# an apb core-side register moved to the northeast corner
+set register [$block findInst u_apb_regs.commit_seen_reg]
+set core [$block getCoreArea]
+$register setLocation [expr {[$core xMax] - 20000}] [expr {[$core yMax] - 20000}]
+
 write_db $::env(BAD_DB)

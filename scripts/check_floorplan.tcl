@@ -262,6 +262,55 @@ proc source_net {net} {
     return $net
 }
 
+# apb core side in the centre: registers of u_apb_regs whose clock traces back to port clk
+proc clock_port {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} {
+            set iterm [$inst findITerm CLK]
+        }
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
+set centre_left [expr {$core_left + 0.3 * $core_width}]
+set centre_right [expr {$core_left + 0.7 * $core_width}]
+set centre_bottom [expr {$core_bottom + 0.25 * $core_height}]
+set centre_top [expr {$core_bottom + 0.8 * $core_height}]
+set apb_core 0
+set apb_outside {}
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {![string match u_apb_regs.* [$inst getName]] || $clock_pin eq "NULL" || [string match sg13g2_*gcp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[clock_port $clock_pin] ne "clk"} {
+        continue
+    }
+    incr apb_core
+    lassign [box [$inst getBBox]] x0 y0 x1 y1
+    if {$x0 < $centre_left || $x1 > $centre_right || $y0 < $centre_bottom || $y1 > $centre_top} {
+        lappend apb_outside [$inst getName]
+    }
+}
+check [expr {$apb_core > 0 && [llength $apb_outside] == 0}] \
+    "apb core side: [llength $apb_outside] of $apb_core clk registers outside the centre [lrange $apb_outside 0 2]"
+
 set chained 0
 set chains_ok 1
 for {set chain 0} {$chain < 9} {incr chain} {

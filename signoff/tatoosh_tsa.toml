@@ -3,11 +3,12 @@ design = "design.json"
 patience = 4
 
 [vars]
+synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
 [files]
-synth = "build/flow/1_synth.v"
+synth = "$synth"
 odb = "$odb"
 gds = "$gds"
 
