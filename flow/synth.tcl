@@ -29,6 +29,10 @@ yosys flatten
 yosys hierarchy -top $top
 yosys proc
 
+# Register arrays are mapped to flip-flops word by word here, since the memory passes of synth widen and
+# narrow them and then name the flip-flops after the reshaped memory, which no longer match the rtl's.
+yosys memory_map
+
 # duplicated registers carry keep on their signal, and opt_merge only honours it on the cell
 yosys setattr -set keep 1 w:* a:keep %i %ci1:+\[Q\] t:\$*dff* %i
 
