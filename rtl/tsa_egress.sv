@@ -70,9 +70,8 @@ module tsa_egress (
     logic       truncate;
     logic       even_write;
     logic       odd_write;
+    logic       read_issue;
 
-    assign rows_used = even_row - read_row;
-    assign room_for_two = rows_used <= 10'(ROWS - 2);
     assign descriptor_free = (frames_held != 3'd4) | frame_released;
 
     assign admit = even_present & even_first & descriptor_free & room_for_two;
@@ -81,6 +80,31 @@ module tsa_egress (
     assign truncate = even_present & ~even_first & accepting & ~room_for_two;
     assign even_write = even_keep | truncate;
     assign odd_write = odd_present & (pair_in_beat ? even_keep : accepting);
+
+    // Rows in use (even_row - read_row) and the room test are registers of their own,
+    // each next value chosen by this cycle's write and read, so that the admission
+    // logic starts from flip-flops rather than a subtraction across the unit.
+    logic room_if_write;
+    logic room_if_hold;
+    logic room_if_read;
+
+    assign room_if_write = rows_used <= 10'(ROWS - 3);
+    assign room_if_hold = rows_used <= 10'(ROWS - 2);
+    assign room_if_read = rows_used <= 10'(ROWS - 1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rows_used <= 10'd0;
+            room_for_two <= 1'b1;
+        end else begin
+            rows_used <= rows_used + 10'(even_write) - 10'(read_issue);
+            case ({even_write, read_issue})
+                2'b10:   room_for_two <= room_if_write;
+                2'b01:   room_for_two <= room_if_read;
+                default: room_for_two <= room_if_hold;
+            endcase
+        end
+    end
 
     // fifo write register
     logic        lane0_write;
@@ -190,7 +214,6 @@ module tsa_egress (
     // read credits
     logic       rows_ready;
     logic       credit;
-    logic       read_issue;
     logic       read_pending;
     logic       capture_valid;
     logic [3:0] outstanding;
