@@ -68,7 +68,7 @@ endef
 
 SHELL = /bin/bash
 
-.PHONY: cts global_route detail_route finish gds views picture
+.PHONY: cts global_route detail_route eco finish gds views picture
 .PHONY: synth scan floorplan pdn global_place place ci-place check-floorplan check-floorplan-bad early clean-flow script
 .DEFAULT_GOAL := place
 
@@ -100,6 +100,7 @@ $(FLOW_DIR)/3_2_place.odb: flow/place.tcl flow/setup.tcl flow/timing_reports.tcl
 cts: $(FLOW_DIR)/4_1_cts.odb
 global_route: $(FLOW_DIR)/5_1_global_route.odb
 detail_route: $(FLOW_DIR)/5_2_detail_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -112,7 +113,10 @@ $(FLOW_DIR)/5_1_global_route.odb: flow/global_route.tcl flow/setup.tcl flow/timi
 $(FLOW_DIR)/5_2_detail_route.odb: flow/detail_route.tcl flow/setup.tcl $(FLOW_DIR)/5_1_global_route.odb
 	$(call run_stage,5_2_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(FLOW_DIR)/6_final.odb: flow/finish.tcl flow/setup.tcl flow/timing_reports.tcl $(FUNC_SDC) $(FLOW_DIR)/5_2_detail_route.odb
+$(FLOW_DIR)/5_3_eco.odb: flow/eco.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC) $(FLOW_DIR)/5_2_detail_route.odb
+	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
+
+$(FLOW_DIR)/6_final.odb: flow/finish.tcl flow/setup.tcl flow/timing_reports.tcl $(FUNC_SDC) $(FLOW_DIR)/5_3_eco.odb
 	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
 
 $(FLOW_DIR)/6_final.gds: flow/stream.py $(FLOW_DIR)/6_final.odb

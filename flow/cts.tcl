@@ -164,7 +164,7 @@ proc weighted_centroid {sinks} {
 }
 
 # splits sinks into count groups of about equal weight, halving across the longer side each time
-proc bisect {sinks count} {
+proc bisect {sinks count capacity} {
     if {$count <= 1 || [llength $sinks] <= 1} {
         return [list $sinks]
     }
@@ -175,19 +175,29 @@ proc bisect {sinks count} {
     set axis [expr {$span_x >= $span_y ? 3 : 4}]
     set sinks [lsort -real -index $axis $sinks]
     set first_count [expr {$count / 2}]
-    set target [expr {[total_weight $sinks] * $first_count / double($count)}]
+    set total [total_weight $sinks]
+    set target [expr {$total * $first_count / double($count)}]
+
+    # the cut goes into the widest gap within 8% of the balanced weight that leaves both sides within
+    # their groups' capacity, so that a group does not straddle a macro or a channel
     set sum 0
     set cut 0
-    foreach item $sinks {
-        if {$sum + [lindex $item 2] / 2.0 > $target && $cut > 0} {
-            break
+    set widest -1.0
+    for {set index 1} {$index < [llength $sinks]} {incr index} {
+        incr sum [lindex $sinks [expr {$index - 1}] 2]
+        set fits [expr {$sum <= $first_count * $capacity && $total - $sum <= ($count - $first_count) * $capacity}]
+        if {(abs($sum - $target) > 0.08 * $total || !$fits) && !($cut == 0 && $sum > $target)} {
+            continue
         }
-        incr sum [lindex $item 2]
-        incr cut
+        set gap [expr {[lindex $sinks $index $axis] - [lindex $sinks [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
     }
-    set cut [expr {min($cut, [llength $sinks] - 1)}]
-    return [concat [bisect [lrange $sinks 0 [expr {$cut - 1}]] $first_count] \
-                   [bisect [lrange $sinks $cut end] [expr {$count - $first_count}]]]
+    set cut [expr {max(1, min($cut, [llength $sinks] - 1))}]
+    return [concat [bisect [lrange $sinks 0 [expr {$cut - 1}]] $first_count $capacity] \
+                   [bisect [lrange $sinks $cut end] [expr {$count - $first_count}] $capacity]]
 }
 
 # drives the sinks from net through depth levels of buffers; sinks of that height stay on the net itself
@@ -220,7 +230,7 @@ proc build_level {net sinks depth prefix {cell ""}} {
         error "no room below [$net getName] for [llength $rest] sinks"
     }
     set index 0
-    foreach group [bisect $rest $count] {
+    foreach group [bisect $rest $count [expr {8 ** $depth}]] {
         if {$cell eq ""} {
             set cell [expr {$depth == 1 ? $::leaf_cell : $::node_cell}]
         }
@@ -307,8 +317,22 @@ build_level $trunk_input $root_sinks $root_depth clk_branch
 puts "clk tree: $trunk_stages trunk stages, depth $root_depth below the trunk, $::tree_buffers buffers, $::overfull_nets nets over 8 loads, $::late_sinks taller sinks"
 
 # pclk keeps the stock tree below its port buffer, and below each of its clock gates, which the tree
-# builder leaves bare unless they are listed
-set pclk_nets [list [[dict get $roots pclk] getName]]
+# builder leaves bare unless they are listed. Registers behind a gate arrive a gate and two levels later
+# than the ungated ones, and both kinds sit on apb port paths, so the ungated registers take three
+# buffers ahead of their own tree to stay near the mean arrival of the port registers.
+set pclk_root [dict get $roots pclk]
+set ungated [lmap iterm [load_pins $pclk_root] {expr {[is_clock_gate [$iterm getInst]] ? [continue] : $iterm}}]
+set pclk_nets [list [$pclk_root getName]]
+if {[llength $ungated] > 0} {
+    set delayed_net $pclk_root
+    set location [centroid $ungated]
+    for {set stage 1} {$stage <= 3} {incr stage} {
+        set pins [expr {$stage == 1 ? $ungated : [load_pins $delayed_net]}]
+        set delayed_net [driven_net [branch pclk_delay_$stage sg13g2_buf_4 $location $pins $delayed_net]]
+    }
+    lappend pclk_nets [$delayed_net getName]
+    puts "pclk: [llength $ungated] ungated registers behind three buffers"
+}
 foreach inst [$block getInsts] {
     if {[is_clock_gate $inst] && [$inst getName] ni $built_gates} {
         lappend pclk_nets [[driven_net $inst] getName]

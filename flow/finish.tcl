@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/timing_reports.tcl
 
-read_db $::env(FLOW_DIR)/5_2_detail_route.odb
+read_db $::env(FLOW_DIR)/5_3_eco.odb
 source $::env(RC_SETTINGS)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

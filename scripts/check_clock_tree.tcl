@@ -60,6 +60,9 @@ if {[catch {
     fail "cannot run, $message"
 }
 
+# arrivals are only read once the timing graph is built, which read_spef alone does not do
+report_worst_slack -max -digits 3
+
 if {[llength [get_clocks -quiet $clock_name]] != 1} {
     fail "cannot run, $sdc defines no clock $clock_name"
 }

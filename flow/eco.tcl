@@ -1,0 +1,131 @@
+source flow/setup.tcl
+source flow/timing_reports.tcl
+source flow/repair.tcl
+
+read_db $::env(FLOW_DIR)/5_2_detail_route.odb
+source $::env(RC_SETTINGS)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Verilog and SPEF have one name space for cells and nets, and the clock tree scripts name each buffer's
+# net after the buffer, so those nets take a suffix
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+    }
+}
+
+# repair starts from the routed parasitics
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(FLOW_DIR)/5_3_eco_start.spef
+read_spef $::env(FLOW_DIR)/5_3_eco_start.spef
+
+utl::redirectFileBegin $::env(REPORT_DIR)/eco_before.txt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_unit_slack slow
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+
+# cells as routed, to find the nets whose pins the repair moves or changes
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Slew and capacitance grew with the detailed routes, so the limits are met with a margin here. The
+# extraction rules are nominal while sign-off takes 1.12 and 0.88 times their capacitance at the slow and
+# fast corners, so setup and hold keep margins for that.
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 0.08 -max_utilization 70
+
+# Each chain input reaches its first flip-flop through the port buffer alone, and mode shift gives it no
+# input delay, so a delay cell is placed before that flip-flop to hold at the fast corner. The flow times
+# functional constraints only, where these ports carry nothing.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set scan_delays 0
+foreach inst [$block getInsts] {
+    set scan_data [$inst findITerm SCD]
+    if {$scan_data eq "NULL" || [$scan_data getNet] eq "NULL"} {
+        continue
+    }
+    set net [$scan_data getNet]
+    set source $net
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+        set source [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$source eq "NULL" || ![string match scan_in* [lindex [lmap term [$source getBTerms] {$term getName}] 0]]} {
+        continue
+    }
+    set delay [odb::dbInst_create $block $delay_master scan_hold_$scan_delays]
+    set delayed [odb::dbNet_create $block scan_hold_${scan_delays}_net]
+    $scan_data disconnect
+    $scan_data connect $delayed
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $delayed
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    incr scan_delays
+}
+puts "eco: $scan_delays delay cells at the chain inputs"
+
+global_connect
+detailed_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getId] $net
+            }
+        }
+    }
+}
+set rerouted 0
+dict for {id net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "eco: [dict size $touched] nets touched, $rerouted routed nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
+
+# fill and routing as in the detailed routing stage
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set route_args [list -droute_end_iter 64 -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+    filler_placement $fill_cells
+    global_connect
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.txt
+
+write_db $::env(FLOW_DIR)/5_3_eco.odb
