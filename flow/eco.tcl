@@ -14,19 +14,12 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
-# Verilog and SPEF have one name space for cells and nets, and the clock tree scripts name each buffer's
-# net after the buffer, so those nets take a suffix
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename [$net getName]_net
-    }
-}
+separate_net_names
 
-# repair starts from the routed parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(FLOW_DIR)/5_3_eco_start.spef
+# repair starts from the routed parasitics, extracted in a session of its own, since extraction drops the
+# router's patches and leaves wires that the router then refuses
 read_spef $::env(FLOW_DIR)/5_3_eco_start.spef
+set block [ord::get_db_block]
 
 utl::redirectFileBegin $::env(REPORT_DIR)/eco_before.txt
 report_worst_slack -max -digits 3
@@ -37,10 +30,21 @@ report_unit_slack slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::redirectFileEnd
 
-# cells as routed, to find the nets whose pins the repair moves or changes
+# cells and net connections as routed, to find the nets whose pins the repair moves or changes
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    return [lsort [concat $pins [lmap term [$net getBTerms] {$term getName}]]]
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set connections [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set connections [$net getName] [net_pins $net]
+    }
 }
 
 remove_fillers
@@ -97,6 +101,12 @@ foreach inst [$block getInsts] {
                 dict set touched [$net getId] $net
             }
         }
+    }
+}
+# a buffer put into a routed net leaves the old wire on a net with other pins
+foreach net [$block getNets] {
+    if {[dict exists $connections [$net getName]] && [dict get $connections [$net getName]] ne [net_pins $net]} {
+        dict set touched [$net getId] $net
     }
 }
 set rerouted 0

@@ -33,3 +33,14 @@ proc rebuffer_chains {min_length} {
     }
     return $found
 }
+
+# Verilog and SPEF have one name space for cells and nets, and the clock tree scripts name each buffer's
+# net after the buffer, so those nets take a suffix
+proc separate_net_names {} {
+    set block [ord::get_db_block]
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename [$net getName]_net
+        }
+    }
+}

@@ -65,3 +65,21 @@ and top-level cells).
      - none at a trial global route
      - not run
      - 62% after the tree
+   * - r06
+     - RTL ``0c7a38c``, flow ``4caa45a``
+     - routed, complete sign-off run
+     - -0.851 (sign-off)
+     - -14.32
+     - -0.056 (shift, fast corner)
+     - none
+     - 0 from the router; sign-off DRC see r06
+     - 59% after the tree
+   * - r07
+     - ``c38bc70``
+     - detailed routing, stopped
+     - -0.623 at global route
+     - -15.1
+     - +0.053
+     - none
+     - not run
+     - 59%
