@@ -107,16 +107,16 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/4_1_cts.odb: flow/cts.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC) $(FLOW_DIR)/3_2_place.odb
 	$(call run_stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
 
-$(FLOW_DIR)/5_1_global_route.odb: flow/global_route.tcl flow/setup.tcl flow/timing_reports.tcl $(FUNC_SDC) $(FLOW_DIR)/4_1_cts.odb
+$(FLOW_DIR)/5_1_global_route.odb: flow/global_route.tcl flow/routing.tcl flow/setup.tcl flow/timing_reports.tcl $(FUNC_SDC) $(FLOW_DIR)/4_1_cts.odb
 	$(call run_stage,5_1_global_route,$(OPENROAD) flow/global_route.tcl)
 
-$(FLOW_DIR)/5_2_detail_route.odb: flow/detail_route.tcl flow/setup.tcl $(FLOW_DIR)/5_1_global_route.odb
+$(FLOW_DIR)/5_2_detail_route.odb: flow/detail_route.tcl flow/routing.tcl flow/setup.tcl $(FLOW_DIR)/5_1_global_route.odb
 	$(call run_stage,5_2_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
 $(FLOW_DIR)/5_3_eco_start.spef: flow/eco_extract.tcl flow/setup.tcl flow/repair.tcl $(FLOW_DIR)/5_2_detail_route.odb
 	$(call run_stage,5_3_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 
-$(FLOW_DIR)/5_3_eco.odb: flow/eco.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC) $(FLOW_DIR)/5_3_eco_start.spef
+$(FLOW_DIR)/5_3_eco.odb: flow/eco.tcl flow/routing.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC) $(FLOW_DIR)/5_3_eco_start.spef
 	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
 
 $(FLOW_DIR)/6_final.odb: flow/finish.tcl flow/setup.tcl flow/timing_reports.tcl $(FUNC_SDC) $(FLOW_DIR)/5_3_eco.odb

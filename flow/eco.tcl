@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/timing_reports.tcl
 source flow/repair.tcl
+source flow/routing.tcl
 
 read_db $::env(FLOW_DIR)/5_2_detail_route.odb
 source $::env(RC_SETTINGS)
@@ -8,11 +9,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_routing_settings
 
 separate_net_names
 
@@ -121,21 +118,6 @@ puts "eco: [dict size $touched] nets touched, $rerouted routed nets to route aga
 
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
 
-# fill and routing as in the detailed routing stage
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-set route_args [list -droute_end_iter 64 -output_drc $::env(REPORT_DIR)/eco_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
-detailed_route {*}$route_args
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
-    filler_placement $fill_cells
-    global_connect
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORT_DIR)/eco_antennas.txt
+route_with_fill eco_route
 
 write_db $::env(FLOW_DIR)/5_3_eco.odb

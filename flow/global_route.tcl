@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/timing_reports.tcl
+source flow/routing.tcl
 
 read_db $::env(FLOW_DIR)/4_1_cts.odb
 source $::env(RC_SETTINGS)
@@ -7,15 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# signals on Metal2 to Metal5, with Metal1 left to pin access and the rails; clocks on the low-resistance
-# Metal4 and Metal5, which have a quarter of the resistance of Metal2 per micron
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-
-# capacity held back from each layer; crowding Metal2 slows the detailed router most
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_routing_settings
 
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(REPORT_DIR)/global_route_congestion.rpt -verbose

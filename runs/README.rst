@@ -1,12 +1,12 @@
 Runs
 ====
 
-Every run below was made with ``make`` from the commit named, at ``THREADS`` 6 or 8.
+Every run below was made with ``make`` from the commit named, at ``THREADS`` 6 to 12.
 Timing is at the slow corner with scan flip-flops, 5% derates and 250 ps of setup
-uncertainty; hold is at the fast corner. The layout pictures are drawn by
-``scripts/layout_picture.tcl`` and ``scripts/layout_picture.py`` from the run's
-database, one colour for each unit (grey: macros, light grey: ties, repair buffers
-and top-level cells).
+uncertainty; hold is at the fast corner. Figures marked sign-off come from the
+sign-off command on extracted parasitics; the others are the flow's own reports. The
+layout pictures are drawn by ``flow/picture.py`` from the run's GDS (``make
+picture``).
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ and top-level cells).
      - -14.32
      - -0.056 (shift, fast corner)
      - none
-     - 0 from the router; sign-off DRC see r06
+     - 0 from the router; sign-off DRC and LVS pass
      - 59% after the tree
    * - r07
      - ``c38bc70``
@@ -83,3 +83,12 @@ and top-level cells).
      - none
      - not run
      - 59%
+   * - r08
+     - ``0e96054``
+     - GDS, sign-off run without DRC
+     - +0.361 (sign-off)
+     - 0
+     - +0.076 (sign-off)
+     - none
+     - 0 from the router; sign-off DRC not run, LVS pass
+     - 59% routed, core 3.769 mm2

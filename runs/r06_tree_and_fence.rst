@@ -121,3 +121,47 @@ replay SRAM data pins at 0.74 to 0.83 ns against their 0.6 ns limit, one context
 address pin at 0.65 ns, and two egress flops 0.01 pF over their capacitance limit.
 The repair at global routing sized cells only, and these nets grew with the detailed
 routes.
+
+Sign-off run
+------------
+
+``signoff run signoff/tatoosh_tsa.toml -j 8`` on the final database, after the net
+renaming (the first attempt stopped in ``equiv`` and the logic checks: Yosys could not
+read a netlist in which ``clk_branch_0`` named both a buffer and its net). Every
+check ran, in both modes and at the slow, typical and fast corners:
+
+.. code-block:: text
+
+   PASS lock, design, size, bench, structure, placement, antenna, grid, crossings,
+        equiv, coverage, macros, parasitics, corners, power, exceptions, constrained,
+        sdc, routing, gatesim, ir, mutants, lvs, goals
+   PASS  drc          3 of 3 items passed, 8481 s
+   ERROR record       runs/signoff.csv has no row for tatoosh_tsa: run once with --record, and commit it
+   FAIL  electrical   11 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 18 pins over; worst _092877_/A 3.293 ns (at most 2.507)
+         fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_egress.capture_lane0[20]_reg/Q 346.3 fF (at most 300)
+         fail slew/func/typ_1p20V_25C: 3 pins over; worst u_replay.u_lane1_ram.u_macro/A_DIN[21] 0.5502 ns (at most 0.476)
+   FAIL  slack        36 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.85104 ns (at least 0), u_carrier.symbol_valid[0]_reg/Q to u_egress.row_open_reg/D; 40 of 25127 endpoints miss
+         fail hold/shift/fast_1p32V_m40C: -0.055867 ns (at least 0), scan_in[3] to u_carrier.g_lane[0].imag_high[1]_reg/SCD
+   FAIL  clocks       13 of 16 items passed
+         fail port_skew/func/slow_1p08V_125C/pclk: 0.73235 ns (at most 0.6), u_apb_regs.commit_clear_reg/CLK at 0.7491, mean 1.481
+         fail slew/func/typ_1p20V_25C: 213.57 ps (at most 150), u_egress.queue_data[20]_reg/CLK; 6 of 12403 pins over
+   OPEN  rtl          (the layout predates the RTL of e5335f7)
+
+DRC took 2.4 hours, most of it in one deck of the kit (7,562 seconds). The run had
+no ``--record``, so ``record`` had nothing to compare. The setup misses were the
+egress admission path (fixed in the RTL of ``1d7069d``),
+the decoder's mask select (fixed in ``e5335f7``), one hypothesis rotator path and an
+APB read path driven by single-strength cells. The hold miss is a chain input, which
+mode ``shift`` times with no input delay while the flow's constraints leave it free.
+The ``pclk`` miss comes from ungated registers a gate and two levels ahead of the
+gated ones, and the clock-pin slew from a leaf group that straddled an egress SRAM.
+Each led to a change in ``c29acd2``.
+
+The repair stage of ``c29acd2``, tried on this database, took setup from -0.617 to
++0.101 ns and hold from +0.023 to +0.080 ns at the nominal RC (12 buffers, 79 cells
+resized, nine chain-input delay cells), and its routing then refused 22 wires that
+the extraction in the same session had reduced (DRT-1010). With the extraction moved
+to a session of its own (``0e96054``) the stage routed clean, with antenna repair, in
+52 minutes at five threads.
