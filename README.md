@@ -36,7 +36,7 @@ DRC and LVS passed.
 | relock of a restored slice | at most 1,440 symbols | 218 | sign-off `bench`, `test=relock`, r08 |
 | fanout of derotation and correlator flops after placement | at most 24 | 23 (`make check-fanout`) | r08, `0e96054` |
 | outline | 1.6:1, 54% at start | 2455.68 x 1534.68 um core, 1.600, 54.00% | r08, `0e96054` |
-| size | about 32,000 cells | 74,422 synthesised, 12,430 flops (`N_HYP` = 2); 88,740 cells after routing | r08, `0e96054` |
+| size | about 32,000 cells | 74,451 synthesised (sign-off `size`), 12,430 flops (`N_HYP` = 2); 88,740 cells after routing | r08, `0e96054` |
 | line and branch coverage | 90% | 99.7% and 97.3% | sign-off `coverage`, r08 and CI of `0e96054` |
 | mutants caught | 85% and 70% | 93% (28 of 30) and 80% (16 of 20) | sign-off `mutants`, r08 and CI of `0e96054` |
 | gate-level simulation, equivalence, RTL comparison | every run passes | gatesim, equiv and rtl pass | r08, `0e96054` |
@@ -52,7 +52,7 @@ figures of the r08 sign-off run as written by `signoff run --record`.
 ## RTL freeze
 
 The RTL of commit `1d7069d` is proposed as the RTL freeze: no RTL file has changed
-since, and runs r08 and its sign-off run are built from it. With it, the outline
+since, and run r08 and its sign-off run are built from it. With it, the outline
 would be fixed at the measured 2455.68 x 1534.68 um core (54.00% utilization at the
 floorplan), set through `CORE_WIDTH` and `CORE_HEIGHT`.
 
