@@ -31,8 +31,9 @@ CLOCK_PERIOD_PS = 8333
 # floorplan
 CORE_UTILIZATION ?= 54
 CORE_ASPECT ?= 1.6
-CORE_WIDTH ?=
-CORE_HEIGHT ?=
+# the outline fixed at rtl freeze, from run r08's floorplan at 54% utilization
+CORE_WIDTH ?= 2455.68
+CORE_HEIGHT ?= 1534.68
 CORE_MARGIN_SITES ?= 21
 CORE_MARGIN_ROWS ?= 3
 MACRO_HALO ?= 10

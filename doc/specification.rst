@@ -710,9 +710,14 @@ latency.
 Floorplan
 ---------
 
-The block is a rectangle at 1.6:1, long side east-west, sized for 54% utilisation
-(standard cells and macros over the core area) at the first synthesis. The outline
-is derived in the first synthesis run record and fixed at RTL freeze.
+The block is a rectangle at 1.6:1, long side east-west. The outline was sized for
+54% utilisation (standard cells and macros over the core area) at the floorplan of
+run r08, which was built from the RTL declared frozen, and is fixed from there on.
+The core is 2455.68 x 1534.68 um (1.600:1) and the die 2475.84 x 1557.36 um
+(3,855,773 um2), with a margin of 21 sites on each side and 3 rows at the bottom
+and top. The Makefile sets these sizes (``CORE_WIDTH``, ``CORE_HEIGHT``), so the
+floorplan no longer derives the outline from the cell area, and the floorplan
+check holds the core and die to them.
 
 .. list-table::
    :header-rows: 1

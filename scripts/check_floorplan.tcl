@@ -37,6 +37,12 @@ check [expr {$::env(CORE_ASPECT) == 1.6 && $::env(CORE_UTILIZATION) == 54}] \
     "flow settings: aspect $::env(CORE_ASPECT), utilization $::env(CORE_UTILIZATION) %"
 check [near [expr {$core_width / $core_height}] 1.6 0.02] \
     [format "core %.1f x %.1f um, aspect %.3f, long side east-west" $core_width $core_height [expr {$core_width / $core_height}]]
+set die_width [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+check [expr {[near $core_width 2455.68 0.005] && [near $core_height 1534.68 0.005]}] \
+    [format "core %.2f x %.2f um, fixed outline 2455.68 x 1534.68 um" $core_width $core_height]
+check [expr {[near $die_width 2475.84 0.005] && [near $die_height 1557.36 0.005]}] \
+    [format "die %.2f x %.2f um = %.0f um2, fixed outline 2475.84 x 1557.36 um" $die_width $die_height [expr {$die_width * $die_height}]]
 
 # utilization of the cells that the floorplan was sized for, repair buffers and ties left out
 set cell_area 0.0

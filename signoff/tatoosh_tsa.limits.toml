@@ -88,3 +88,8 @@ max = 64
 [[goal]]
 figure = "bench_max_relock_symbols"
 max = 1440
+
+[[goal]]
+figure = "die_area_um2"
+min = 3855700
+max = 3855850
