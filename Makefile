@@ -188,7 +188,7 @@ signoff: gds views $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 		-D synth=$(FLOW_DIR)/1_synth.v -D odb=$(FLOW_DIR)/6_final.odb -D gds=$(FLOW_DIR)/6_final.gds || status=1; \
 	$(MAKE) --no-print-directory -k checks checks-selftest check-floorplan CLOCK_ODB=$(FLOW_DIR)/6_final.odb \
-		CLOCK_SPEF=$(FLOW_DIR)/6_final.spef || status=1; \
+		CLOCK_SPEF=$(FLOW_DIR)/6_final_slow.spef || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED, see $(SIGNOFF_OUT) and the checks above"; fi; \
 	exit $$status
 

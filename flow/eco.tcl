@@ -14,8 +14,9 @@ set_routing_settings
 separate_net_names
 
 # repair starts from the routed parasitics, extracted in a session of its own, since extraction drops the
-# router's patches and leaves wires that the router then refuses
-read_spef $::env(FLOW_DIR)/5_3_eco_start.spef
+# router's patches and leaves wires that the router then refuses; this copy has sign-off's slow-corner
+# capacitance with a margin
+read_spef $::env(FLOW_DIR)/5_3_eco_margin.spef
 set block [ord::get_db_block]
 
 utl::redirectFileBegin $::env(REPORT_DIR)/eco_before.txt
@@ -44,12 +45,77 @@ foreach net [$block getNets] {
     }
 }
 
+# nets over a slew or capacitance limit on the extracted parasitics, read before anything estimates them
+proc electrical_violators {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators -corner slow
+    set text [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set violators [electrical_violators]
+puts "eco: [llength $violators] pins over a slew or capacitance limit at the margin"
+
 remove_fillers
 global_route -start_incremental
 
-# Slew and capacitance grew with the detailed routes, so the limits are met with a margin here. The
-# extraction rules are nominal while sign-off takes 1.12 and 0.88 times their capacitance at the slow and
-# fast corners, so setup and hold keep margins for that.
+# A weak buffer or inverter is made stronger. Any other driver gets a strong buffer beside it, so that it
+# drives one short wire. A far SRAM input also gets a buffer of its own at the pin, because the macro's
+# input slew limit is the tightest on the block.
+set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+set electrical_nets [dict create]
+set sta_nets [dict create]
+foreach pin $violators {
+    set sta_net [get_nets -of_objects [get_pins $pin]]
+    set net [sta::sta_to_db_net $sta_net]
+    dict lappend electrical_nets [$net getName] $pin
+    dict set sta_nets [$net getName] $sta_net
+}
+set resized 0
+set split 0
+set pin_buffers 0
+dict for {name pins} $electrical_nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set driver_inst [$driver getInst]
+    set master [[$driver_inst getMaster] getName]
+    lassign [iterm_center $driver] driver_x driver_y
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin [get_pins $pin]]
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lassign [iterm_center $iterm] pin_x pin_y
+            if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > 150.0} {
+                insert_buffer -buffer_cell sg13g2_buf_4 -net [dict get $sta_nets $name] -load_pins [get_pins $pin] -location [list $pin_x $pin_y] \
+                    -buffer_name eco_pin_$pin_buffers -net_name eco_pin_${pin_buffers}_net
+                incr pin_buffers
+            }
+        }
+    }
+    if {[dict exists $stronger $master]} {
+        set driver_pin [get_pins -of_objects [dict get $sta_nets $name] -filter "direction == output"]
+        replace_cell [get_cells -of_objects $driver_pin] [dict get $stronger $master]
+        incr resized
+    } else {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [dict get $sta_nets $name] -location [list $driver_x $driver_y] \
+            -buffer_name eco_split_$split -net_name eco_split_${split}_net
+        incr split
+    }
+}
+puts "eco: $resized drivers made stronger, $split drivers given a buffer, $pin_buffers buffers at SRAM pins"
+
+# Nets that the repair touches are estimated from global routes, which detailed routes outgrow, so the
+# limits are met with a margin. Setup and hold keep margins for the capacitance that sign-off adds at the
+# slow corner and takes off at the fast one.
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.08 -max_utilization 70

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/timing_reports.tcl
+source flow/repair.tcl
 
 read_db $::env(FLOW_DIR)/5_3_eco.odb
 source $::env(RC_SETTINGS)
@@ -36,9 +37,13 @@ foreach inst [$block getInsts] {
 # timing on extracted parasitics, which reach the timer only through a SPEF; the extraction drops the
 # router's patches, so the database is not written after it
 unset_case_analysis [get_ports {test_mode scan_en}]
+set_cut_resistances
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(FLOW_DIR)/6_final.spef
-read_spef $::env(FLOW_DIR)/6_final.spef
+write_scaled_spef $::env(FLOW_DIR)/6_final.spef $::env(FLOW_DIR)/6_final_slow.spef 1.12
+write_scaled_spef $::env(FLOW_DIR)/6_final.spef $::env(FLOW_DIR)/6_final_fast.spef 0.88
+read_spef -corner slow $::env(FLOW_DIR)/6_final_slow.spef
+read_spef -corner fast $::env(FLOW_DIR)/6_final_fast.spef
 utl::redirectFileBegin $::env(REPORT_DIR)/final.txt
 puts "cells $cells, buffers $buffers, fill cells $fill"
 report_design_area

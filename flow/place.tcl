@@ -15,6 +15,47 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # electrical repair
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
+# A register that drives an SRAM input from afar, or a far load of an SRAM output, would leave a long wire
+# on the macro's tight slew and capacitance limits. Each such SRAM pin gets a buffer of its own beside it,
+# so that the long wire hangs on a standard cell.
+set block [ord::get_db_block]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [iterm_center $iterm] pin_x pin_y
+        set reach 0.0
+        foreach other [$net getITerms] {
+            lassign [iterm_center $other] other_x other_y
+            set reach [expr {max($reach, abs($other_x - $pin_x) + abs($other_y - $pin_y))}]
+        }
+        if {$reach <= 100.0} {
+            continue
+        }
+        set sta_pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        set sta_net [get_nets -of_objects $sta_pin]
+        if {[$iterm isInputSignal]} {
+            insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $sta_pin -location [list $pin_x $pin_y] \
+                -buffer_name sram_pin_$sram_buffers -net_name sram_pin_${sram_buffers}_net
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net -location [list $pin_x $pin_y] \
+                -buffer_name sram_pin_$sram_buffers -net_name sram_pin_${sram_buffers}_net
+        }
+        incr sram_buffers
+    }
+}
+puts "place: $sram_buffers buffers beside SRAM pins"
+
 estimate_parasitics -placement
 repair_design
 global_connect

@@ -44,3 +44,27 @@ proc separate_net_names {} {
         }
     }
 }
+
+# The platform's RC settings store via resistances of a tenth of the technology LEF's in the database,
+# and sign-off extracts with the LEF's, so extraction puts those back first.
+proc set_cut_resistances {} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+}
+
+# Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast corner with
+# 0.88 times, through the SPEF's capacitance unit.
+proc write_scaled_spef {source target scale} {
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $source > $target
+    if {[catch {exec grep -c "^\\*C_UNIT $scale PF\$" $target}]} {
+        error "no capacitance unit scaled in $target"
+    }
+}
+
+# centre of a pin in microns
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
