@@ -144,8 +144,10 @@ $(VIEW_DIR)/func_undriven.sdc: $(FUNC_SDC)
 $(VIEW_DIR)/$(DESIGN_TOP)_%.lib: flow/views.tcl $(FLOW_DIR)/6_final.odb $(VIEW_DIR)/$(DESIGN_TOP).spef $(VIEW_DIR)/func_undriven.sdc
 	$(call run_stage,views_$*,env VIEW_STEP=$* $(OPENROAD) flow/views.tcl)
 
-# layout pictures of the placed and the routed design
-picture: $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png
+# layout pictures of the placed and the routed design, and the floorplan by unit from the placed database
+.PHONY: floorplan-picture
+picture: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png
+floorplan-picture: $(FLOW_DIR)/floorplan.png
 
 $(FLOW_DIR)/3_2_place.gds: flow/stream.py $(FLOW_DIR)/3_2_place.odb
 	$(call run_stage,3_2_gds,$(PYTHON_EXE) flow/stream.py $(FLOW_DIR)/3_2_place.def $@)
@@ -155,6 +157,13 @@ $(FLOW_DIR)/placed.png: flow/picture.py $(FLOW_DIR)/3_2_place.gds
 
 $(FLOW_DIR)/routed.png: flow/picture.py $(FLOW_DIR)/6_final.gds
 	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/6_final.gds $@ routed
+
+$(REPORT_DIR)/floorplan_shapes.txt: flow/floorplan_picture.tcl $(FLOW_DIR)/3_2_place.odb
+	@mkdir -p $(REPORT_DIR)
+	PICTURE_DB=$(FLOW_DIR)/3_2_place.odb PICTURE_SHAPES=$@ $(OPENROAD) flow/floorplan_picture.tcl
+
+$(FLOW_DIR)/floorplan.png: flow/floorplan_picture.py $(REPORT_DIR)/floorplan_shapes.txt
+	$(PYTHON_EXE) flow/floorplan_picture.py $(REPORT_DIR)/floorplan_shapes.txt $@
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.v $(FLOW_DIR)/*.sdc $(FLOW_DIR)/*.def $(FLOW_DIR)/*.gds $(FLOW_DIR)/*.png $(VIEW_DIR) $(REPORT_DIR) $(LOG_DIR)

@@ -10,7 +10,11 @@ replay buffer holds the raw symbols until each frame is decided, and a context S
 keeps each slice's carrier state between its frames. It is one flat block on IHP
 SG13G2 with five SRAM macros, at 120 MHz, controlled over APB4 at 50 MHz.
 
-![routed layout](runs/layout_routed.png)
+![floorplan of run r08 by unit](runs/layout_floorplan_r08.png)
+
+Placed cells of run r08 by unit, with the five SRAMs and the fence of the APB block's
+core-side registers. Symbols enter on the west edge and leave on the east edge. The
+all-layer routed view is `runs/layout_routed.png`.
 
 The design is **not signed off**. Run r08 (commit `0e96054`) is routed to GDS, and
 its sign-off run passes setup and hold in both modes at the slow, typical and fast
@@ -33,7 +37,7 @@ DRC and LVS passed.
 | throughput | 2 symbols a cycle | 2.000 | sign-off `bench`, `test=workload`, r08 |
 | derotate and scale latency | exactly 16 cycles | 16 in every beat of every run | sign-off `bench`, r08 |
 | last header symbol to decision | at most 64 cycles | 43 | sign-off `bench`, r08 |
-| relock of a restored slice | at most 1,440 symbols | 218 | sign-off `bench`, `test=relock`, r08 |
+| relock of a restored slice | at most 1,440 symbols | 218, but only with `LOCK_SHIFT` 2 and three warm-up visits of each slice, not at the reset configuration (open) | sign-off `bench`, `test=relock`, r08 |
 | fanout of derotation and correlator flops after placement | at most 24 | 23 (`make check-fanout`) | r08, `0e96054` |
 | outline | 1.6:1, 54% at start | 2455.68 x 1534.68 um core, 1.600, 54.00% | r08, `0e96054` |
 | size | about 32,000 cells | 74,451 synthesised (sign-off `size`), 12,430 flops (`N_HYP` = 2); 88,740 cells after routing | r08, `0e96054` |
