@@ -52,6 +52,7 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -min -digits 3
 report_unit_slack slow
+report_worst_paths slow 20
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_clock_arrivals clk
 utl::redirectFileEnd

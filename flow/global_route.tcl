@@ -46,6 +46,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3
 report_unit_slack slow
+report_worst_paths slow 20
 report_clock_arrivals clk
 utl::redirectFileEnd
 

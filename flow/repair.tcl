@@ -62,9 +62,3 @@ proc write_scaled_spef {source target scale} {
         error "no capacitance unit scaled in $target"
     }
 }
-
-# centre of a pin in microns
-proc iterm_center {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-}

@@ -71,3 +71,51 @@ proc clock_branch {iterm} {
     }
     return unknown
 }
+
+# worst setup paths with their start and end units and their length, as the sum of the Manhattan distances
+# from each driver pin to the next pin along the path
+proc pin_unit {name} {
+    if {[regexp {^(u_[a-z0-9_]+)[./]} $name -> unit]} {
+        return $unit
+    }
+    if {[string first / $name] < 0} {
+        return port
+    }
+    return top
+}
+
+proc report_worst_paths {corner count} {
+    set paths [find_timing_paths -path_delay max -corner $corner -group_path_count $count -endpoint_path_count 1 \
+        -unique_paths_to_endpoint -sort_by_slack]
+    set rows {}
+    foreach path $paths {
+        set length 0.0
+        set previous ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || $iterm eq ""} {
+                set previous ""
+                continue
+            }
+            set here [iterm_center $iterm]
+            if {$previous ne "" && [$iterm isInputSignal]} {
+                set length [expr {$length + abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
+            }
+            set previous $here
+        }
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        lappend rows [list [get_property $path slack] [pin_unit $start] [pin_unit $end] $length $start $end]
+    }
+    puts [format "%8s %-18s %-18s %9s  %s" slack from to length "startpoint -> endpoint"]
+    foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
+        puts [format "%8.3f %-18s %-18s %6.0f um  %s -> %s" {*}$row]
+    }
+}
+
+# centre of a pin in microns
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
