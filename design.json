@@ -67,7 +67,8 @@
       "+test=config",
       "+test=gaps",
       "+test=invalid",
-      "+test=carrier"
+      "+test=carrier",
+      "+test=header_noise"
     ]
   },
   "spec": "doc/specification.rst",

@@ -380,6 +380,18 @@ Outcomes where requests meet
      - input beats are ignored, ``m_axis_tvalid`` is low, the waiting frames are
        lost, APB status reads return ``apb_pslverr``, configuration reads and writes
        work and a ``COMMIT`` completes at once
+   * - ``rst_n`` asserted while a frame is leaving on ``m_axis``
+     - ``m_axis_tvalid`` and ``m_axis_tlast`` fall with the assertion, without waiting
+       for ``m_axis_tready``, so the frame ends without a TLAST beat. Beats that
+       transferred before the assertion stand. The rest of that frame, every frame
+       waiting in the FIFOs and every descriptor are lost and never presented. The
+       receiver must discard a frame that is open when ``rst_n`` is asserted.
+   * - first frame delivered after ``rst_n`` rises
+     - its SOF is sampled after the release and after the reload of the shadow
+       configuration. It is delivered whole from its first symbol with its own
+       TUSER and TLAST, and it starts from ``F_acq`` and ``GAIN_INIT`` because the
+       reset clears every slice's context. FIFOs and descriptors start empty, and the
+       frame counters start from 0.
    * - first cycles after ``rst_n`` rises
      - beats sampled at the first two rising edges are ignored, the beat at the third
        gets index 0; a status read returns ``apb_pslverr`` until the APB side has seen
@@ -392,4 +404,8 @@ Outcomes where requests meet
        reads return the live status
    * - ``presetn`` during a commit in flight
      - the commit is either loaded whole before the core sees the reset, or not at
-       all; a cleared staged value is never loaded
+       all, and a cleared staged value is never loaded. The core keeps the shadow
+       configuration that it had after that choice, old or new as a whole, and keeps
+       deciding and delivering frames with it without a gap. After the release,
+       ``COMMIT`` bit 0 reads 0, the staged registers read their reset values and the
+       core does not load them until the next ``COMMIT``.

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import math
 import os
 import re
 import sys
@@ -39,13 +40,18 @@ OP_WRITE, OP_READ, OP_READ_EITHER, OP_APB_RESET, OP_APB_RELEASE = 1, 2, 3, 4, 5
 OP_LATENCY, OP_RELOCK, OP_COUNT, OP_FINISH = 6, 7, 8, 9
 COUNT_DELIVERED, COUNT_TRUNCATED, COUNT_DROPPED, COUNT_OVERFLOW = 1, 2, 3, 4
 
-FLAG_FIRST, FLAG_DROPPABLE, FLAG_LATENCY, FLAG_SPAN = 1, 2, 4, 8
+FLAG_FIRST, FLAG_DROPPABLE, FLAG_LATENCY, FLAG_SPAN, FLAG_CUT = 1, 2, 4, 8, 16
 FLAG_PSLVERR = 0x10
+TRUTH_SELECTED = 1
 
 LOAD_WINDOW = 120
 STALE_BEFORE = 150
 STALE_AFTER = 30
 AMPLITUDE = 1400
+
+# Es/N0 of the header noise run, with Es the square of AMPLITUDE and N0 twice the noise variance of I or Q.
+# It stands in for the header decode floor until the specification states one.
+HEADER_FLOOR_DB = 5.0
 
 
 def detect_hypotheses():
@@ -119,6 +125,28 @@ def mask_of(slices):
     return mask
 
 
+class CutReceiver(tm.Receiver):
+    """The model's receiver, except that a frame admitted to the egress before rst_n is asserted is derotated
+    whole and marked, so that Case.cut can keep the beats which leave before the reset."""
+
+    def decide(self, header, i_in, q_in, cycles, end):
+        total = len(self.lines["rst_n"])
+        start = header["start_cycle"]
+        last = header["position"] + tm.frame_length(header["code"]) - 1
+        if end >= total or end <= start + 512 - 20:
+            super().decide(header, i_in, q_in, cycles, end)
+            return
+        if last >= len(i_in):
+            if start + 532 < end:
+                raise tm.Ambiguous(f"frame at cycle {start} leaves the egress before the reset that cuts its input")
+            super().decide(header, i_in, q_in, cycles, start + 512 - 20)
+            return
+        count = len(self.frames)
+        super().decide(header, i_in, q_in, cycles, total)
+        if len(self.frames) > count:
+            self.frames[-1]["cut_by"] = end
+
+
 class Case:
     def __init__(self, name, seed, n_hyp):
         self.name = name
@@ -137,6 +165,7 @@ class Case:
         self.span = None
         self.tready = lambda cycle: 1
         self.requirements = []
+        self.truth_checked = False
 
     @property
     def cycle(self):
@@ -336,7 +365,7 @@ class Case:
             if entry["register"] == "COMMIT" and entry["op"] == OP_WRITE:
                 commit_done = start + (8 if self.in_core_reset(start, start + 8) else 60)
 
-    def replay(self):
+    def replay(self, interrupted_loads=True):
         staged = dict(tm.RESET_CONFIG)
         dirty = False
         pending = False
@@ -364,7 +393,7 @@ class Case:
             elif op == OP_WRITE and register == "COMMIT":
                 if entry["data"] & 2:
                     self.sticky_clears.append(cycle)
-                if not in_reset:
+                if not in_reset and (interrupted_loads or not entry.get("interrupted")):
                     loads.append((cycle, cycle + LOAD_WINDOW, dict(staged, loaded=1)))
                 dirty = False
                 pending = False
@@ -381,7 +410,7 @@ class Case:
             elif op == OP_READ and register == "COMMIT":
                 recent = in_reset or any(release <= cycle <= release + 200 for release in releases)
                 entry["data"] = (2 if dirty else 0) | (4 if pending else 0)
-                entry["mask"] = 2 if recent else 6
+                entry["mask"] = (2 if recent else 6) | (1 if entry.get("idle") else 0)
             elif op == OP_READ and register == "ID":
                 entry["data"] = 0x54534131
             if register in UNMAPPED:
@@ -483,22 +512,54 @@ class Case:
 
     # output
 
+    def evaluate(self, interrupted_loads):
+        loads = self.replay(interrupted_loads)
+        shadow = tm.Shadow(loads)
+        receiver = CutReceiver(self.lines(), loads, self.n_hyp).run()
+        delivered = self.cut(receiver, tm.deliver(receiver))
+        return shadow, receiver, delivered
+
     def finalize(self, coverage=None):
         self.schedule()
-        loads = self.replay()
-        self.shadow = tm.Shadow(loads)
-        receiver = tm.Receiver(self.lines(), loads, self.n_hyp).run()
-        delivered = tm.deliver(receiver)
+        self.outcomes = [self.evaluate(True)]
+        if any(entry.get("interrupted") for entry in self.actions):
+            self.outcomes.append(self.evaluate(False))
+        self.shadow, receiver, delivered = self.outcomes[0]
         self.receiver = receiver
         self.delivered = delivered
+        for _, other, _ in self.outcomes[1:]:
+            self.check_decoding(other)
         self.check_decoding(receiver)
+
+        # a status field that the two outcomes of an interrupted commit set differently is not compared
         for entry in self.actions:
             if entry["op"] in (OP_READ, OP_READ_EITHER, OP_RELOCK) and REGISTERS[entry["register"]] >= 0x80 \
                     and not entry.get("core_reset"):
-                entry["data"], entry["mask"] = entry.get("fixed") or self.status_expect(
-                    entry["register"], entry["cycle"], receiver.events)
+                if entry.get("fixed"):
+                    entry["data"], entry["mask"] = entry["fixed"]
+                    continue
+                readings = []
+                for shadow, other, _ in self.outcomes:
+                    self.shadow = shadow
+                    readings.append(self.status_expect(entry["register"], entry["cycle"], other.events))
+                self.shadow = self.outcomes[0][0]
+                value, mask = readings[0]
+                for other_value, other_mask in readings[1:]:
+                    mask &= other_mask & ~(value ^ other_value)
+                entry["data"], entry["mask"] = value, mask
         if not self.droppable and not self.latency_checked:
             self.check_backlog(delivered)
+
+        # the beats of the other outcome of an interrupted commit, from the first beat where the two differ
+        self.expected = self.beat_lines(delivered)
+        alternative = self.beat_lines(self.outcomes[1][2]) if len(self.outcomes) > 1 else []
+        self.split = 0
+        while self.split < min(len(self.expected), len(alternative)) \
+                and self.expected[self.split] == alternative[self.split]:
+            self.split += 1
+        if alternative and self.split == len(alternative):
+            raise tm.Ambiguous(f"{self.name}: the interrupted commit changes nothing at the port")
+        self.alternative = alternative[self.split:]
         for requirement, reason in self.requirements:
             if not requirement(receiver):
                 raise tm.Ambiguous(f"{self.name}: {reason}")
@@ -508,20 +569,36 @@ class Case:
         return self
 
     def check_decoding(self, receiver):
+        """Ties every decoded header to the frame sent there. Where the transmitted truth is checked by the
+        bench, a wrong or missing decode is listed rather than rejected, so that the case keeps it."""
         starts = {}
         for spec in self.sent:
             starts[int(spec["lines"][0])] = spec
+        self.decode_errors = []
+        found = set()
         for header in receiver.headers:
             spec = starts.get(header["start_cycle"])
             if spec is None:
+                if self.truth_checked:
+                    self.decode_errors.append(f"header found at cycle {header['start_cycle']} where no frame starts, "
+                                              f"decoded as {header['code']:#04x}/{header['slice']}")
                 continue
             if spec.get("garbage"):
                 continue
+            found.add(header["start_cycle"])
             if (header["code"], header["slice"]) != (spec["code"], spec["slice"]):
-                raise tm.Ambiguous(f"{self.name}: frame at cycle {header['start_cycle']} decodes as "
-                                   f"{header['code']:#x}/{header['slice']} instead of "
-                                   f"{spec['code']:#x}/{spec['slice']}")
+                problem = (f"frame at cycle {header['start_cycle']} decodes as {header['code']:#04x}/{header['slice']} "
+                           f"instead of {spec['code']:#04x}/{spec['slice']}")
+                if not self.truth_checked:
+                    raise tm.Ambiguous(f"{self.name}: {problem}")
+                self.decode_errors.append(problem)
+                continue
             spec["decoded"] = header
+        if self.truth_checked:
+            for start, spec in starts.items():
+                if start not in found and start < self.cycle:
+                    self.decode_errors.append(f"frame at cycle {start} ({spec['code']:#04x}/{spec['slice']}) "
+                                              f"is not found")
         for spec in self.sent:
             if spec.get("expect_selected") and not spec.get("decoded", {}).get("selected"):
                 raise tm.Ambiguous(f"{self.name}: frame at cycle {spec['lines'][0]} was meant to be selected")
@@ -552,6 +629,65 @@ class Case:
             if busy > 3:
                 raise tm.Ambiguous(f"{self.name}: {busy} frames wait in the egress at cycle {start}")
 
+    def cut(self, receiver, delivered):
+        """Replays the egress one beat a cycle while TREADY is high and keeps, of a frame that rst_n cuts, the
+        beats that transfer before it. A beat transfers at the edge that samples the stimulus line in leave."""
+        ready = self.rows["tready"]
+        kept = []
+        epoch = None
+        previous = -1
+        for frame in delivered:
+            if frame["epoch"] != epoch:
+                epoch, previous = frame["epoch"], -1
+            leave = []
+            for later in frame["later"]:
+                edge = max(int(later) + 533, previous + 1)
+                while edge < len(ready) and not ready[edge]:
+                    edge += 1
+                leave.append(edge)
+                previous = edge
+            frame["leave"] = leave
+            cut_by = frame.get("cut_by")
+            if cut_by is None:
+                kept.append(frame)
+                continue
+            owned = {("admission", int(frame["cycles"][0]) + 520), ("frame_end", int(frame["cycles"][-1]) + 512)}
+            receiver.events = [event for event in receiver.events
+                               if (event["kind"], event["first"]) not in owned or event["first"] < cut_by]
+            count = sum(1 for edge in leave if edge < cut_by)
+            if count == len(leave):
+                kept.append(frame)
+            elif count:
+                kept.append(dict(frame, beats=frame["beats"][:count], later=frame["later"][:count],
+                                 leave=leave[:count], cut=True))
+        return kept
+
+    def beat_lines(self, delivered):
+        span = self.span or ()
+        lines = []
+        for number, frame in enumerate(delivered):
+            for index, (last, keep, user, data) in enumerate(frame["beats"]):
+                flags = (FLAG_FIRST if index == 0 else 0) | (FLAG_DROPPABLE if self.droppable else 0)
+                if self.latency_checked and frame["leave"][index] == int(frame["later"][index]) + 533:
+                    flags |= FLAG_LATENCY
+                flags |= FLAG_SPAN if number in span else 0
+                flags |= FLAG_CUT if frame.get("cut") and index == len(frame["beats"]) - 1 else 0
+                lines.append(f"{flags:02x}{int(frame['later'][index]):06x}{(last << 2 | keep):08x}{user:04x}"
+                             f"{data:012x}\n")
+        return lines
+
+    def truth_lines(self):
+        lines = []
+        mask = self.shadow.value("mask", self.cycle, self.cycle)
+        for spec in self.sent:
+            if len(spec["lines"]) < 2 or spec["lines"][1] >= self.cycle:
+                continue
+            selected = tm.code_valid(spec["code"], self.shadow.value("max_slots", self.cycle, self.cycle)) \
+                and mask >> spec["slice"] & 1
+            lines.append(f"{TRUTH_SELECTED if selected else 0:02x}{int(spec['lines'][1]):06x}"
+                         f"{spec['code']:02x}{spec['slice']:02x}\n")
+        return lines
+
     def write_files(self):
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
@@ -567,22 +703,27 @@ class Case:
             for entry in self.actions:
                 handle.write(f"{entry['cycle']:08x}{entry['op']:02x}{entry['flags']:02x}{entry['address']:04x}"
                              f"{entry['data'] & 0xFFFFFFFF:08x}{entry['mask'] & 0xFFFFFFFF:08x}\n")
-        span = self.span or ()
-        beats = 0
         with open(os.path.join(folder, "expect.hex"), "w") as handle:
-            for number, frame in enumerate(self.delivered):
-                for index, (last, keep, user, data) in enumerate(frame["beats"]):
-                    flags = (FLAG_FIRST if index == 0 else 0) | (FLAG_DROPPABLE if self.droppable else 0)
-                    flags |= FLAG_LATENCY if self.latency_checked else 0
-                    flags |= FLAG_SPAN if number in span else 0
-                    handle.write(f"{flags:02x}{int(frame['later'][index]):06x}"
-                                 f"{(last << 2 | keep):08x}{user:04x}{data:012x}\n")
-                    beats += 1
+            handle.writelines(self.expected)
+        self.write_optional(folder, "expect_alt.hex", self.alternative)
+        truth = self.truth_lines() if self.truth_checked else []
+        self.write_optional(folder, "truth.hex", truth)
+
         selected = sum(1 for h in self.receiver.headers if h["selected"] and not h["late"])
         with open(os.path.join(folder, "sizes.hex"), "w") as handle:
-            for value in (self.cycle, len(self.actions), beats, len(self.delivered), selected):
+            for value in (self.cycle, len(self.actions), len(self.expected), len(self.delivered), selected,
+                          len(truth), self.split if self.alternative else 0, len(self.alternative)):
                 handle.write(f"{value:08x}\n")
-        return beats
+        return len(self.expected)
+
+    @staticmethod
+    def write_optional(folder, name, lines):
+        path = os.path.join(folder, name)
+        if lines:
+            with open(path, "w") as handle:
+                handle.writelines(lines)
+        elif os.path.exists(path):
+            os.remove(path)
 
 
 # cases
@@ -591,8 +732,7 @@ BASE = dict(sof_threshold=3600)
 ALL = (1 << 256) - 1
 
 
-def pilot_code(rng, length=2):
-    return short_code(rng) | length
+SHORTEST, LONGEST = 0, 15
 
 
 def checkpoint(case, frame, offset=340):
@@ -620,31 +760,44 @@ def case_workload(case, coverage):
 
 
 def case_relock(case, coverage):
-    a, b, c = (coverage.fresh_slice() for _ in range(3))
-    others = [coverage.fresh_slice() for _ in range(6)]
-    case.carriers.update({a: [0.021, 0.1], b: [-0.017, 0.6], c: [0.0043, 0.35]})
+    a, b, c, d = (coverage.fresh_slice() for _ in range(4))
+    others = [coverage.fresh_slice() for _ in range(5)]
+    case.carriers.update({a: [0.021, 0.1], b: [-0.017, 0.6], c: [0.0043, 0.35], d: [-0.028, 0.8]})
 
-    # a context needs a few visits before its frequency is good for 1,476 symbols, and the
-    # reset lock window of 7 degrees is too narrow for the header phase, so the case uses 14 degrees
-    case.startup(mask=mask_of([a, b, c] + others[:3]), lock_shift=2, **BASE)
+    # the reset configuration throughout, with no warm-up visits
+    case.startup(mask=mask_of([a, b, c, d] + others[:2]))
     rng = case.rng
+    visited = set()
 
-    def visit(*slices):
-        return case.send([dict(code=pilot_code(rng), slice=s) for s in slices])
+    def visit(*plan):
+        sent = case.send([dict(code=short_code(rng) | length, slice=slice_id) for slice_id, length in plan])
+        for frame in sent:
+            if frame["slice"] in visited:
+                relock_read(case, frame)
+            if frame["slice"] in (a, b, c, d, others[0], others[1]):
+                visited.add(frame["slice"])
+        return sent
 
-    def absence(count):
-        case.send([dict(code=short_code(rng), slice=others[k % 6]) for k in range(count)])
+    def turn(*slices):
+        for slice_id in slices:
+            case.carriers[slice_id][1] += 0.5
 
-    for _ in range(3):
-        visit(a, b, c)
-    absence(6)
-    for frame in visit(a, b, c):
-        relock_read(case, frame)
-    case.carriers[a][1] += 0.5
-    case.carriers[b][1] += 0.5
-    absence(6)
-    for frame in visit(b, c, a, a):
-        relock_read(case, frame)
+    # revisits across one shortest and one longest frame, then across several
+    visit((a, SHORTEST), (b, SHORTEST), (a, SHORTEST), (b, SHORTEST))
+    visit((c, LONGEST), (d, LONGEST), (c, LONGEST), (d, SHORTEST))
+    visit((a, LONGEST), (b, SHORTEST))
+
+    # 180 degrees of restored phase error, back to back and across one frame
+    turn(a)
+    visit((a, SHORTEST))
+    turn(c)
+    visit((c, SHORTEST))
+    turn(b)
+    visit((a, SHORTEST), (b, SHORTEST))
+
+    # long absence, with two other selected slices revisited in it
+    visit(*[(others[k % 5], SHORTEST) for k in range(36)])
+    visit((a, SHORTEST), (b, SHORTEST), (c, LONGEST), (d, SHORTEST))
     case.finish()
 
 
@@ -704,6 +857,30 @@ def case_reset_core(case, coverage):
     sent = frames([3, 4, 2, 5])
     sent[0]["expect_selected"] = True
     checkpoint(case, sent[2])
+
+    # rst_n while a frame leaves on m_axis with TREADY high, 300 beats in. The first frame after the reset is
+    # of a slice with a stored context, which the reset must have cleared.
+    sent = frames([2, 3, 4])
+    start = int(sent[0]["lines"][1]) + 533 + 300
+    case.truncate(start)
+    case.reset_here(60)
+    case.read("FRAMES_DELIVERED", at=start + 20)
+    case.read("FRAMES_DELIVERED", at=start + 60, either=True)
+    sent = frames([3, 2, 5, 4])
+    checkpoint(case, sent[2])
+
+    # TREADY low for 450 cycles, so that when rst_n cuts the next frame at the port, the frame after it has
+    # begun to wait in the FIFOs
+    sent = frames([5, 2, 3, 4, 5])
+    hold = int(sent[1]["lines"][1]) + 523
+    case.rows["tready"][hold:hold + 450] = [0] * 450
+    start = int(sent[2]["lines"][-1]) + 32
+    case.truncate(start)
+    case.reset_here(60)
+    case.read("STATUS", at=start + 20)
+    case.read("STATUS", at=start + 60, either=True)
+    sent = frames([2, 4, 3, 5])
+    checkpoint(case, sent[2])
     case.finish()
 
 
@@ -735,6 +912,24 @@ def case_reset_apb(case, coverage):
     case.read("MASK1", at=release + 8)
     case.read("FRAMES_DELIVERED", at=release + 16)
     checkpoint(case, sent[5])
+
+    # presetn right after a COMMIT that changes the mask and the loop gains. The core must keep either
+    # configuration whole and load the cleared staged registers only at the next COMMIT.
+    sent = frames([2, 0, 5, 1, 3, 0, 5, 2, 4, 1])
+    at = case.configure(at=int(sent[0]["lines"][0]) + 190, mask=mask_of([slices[k] for k in (0, 1, 2, 5)]),
+                        kp=3000, kf=120, ka=1500, gain_init=900, target=900)
+    case.commit(at=at)["interrupted"] = True
+    case.apb_reset(at + 8)
+    release = at + 20
+    case.read("COMMIT", at=release)["idle"] = True
+    case.read("MASK0", at=release + 8)
+    case.read("LOOP_KP", at=release + 16)
+    case.read("GAIN_INIT", at=release + 24)
+    case.read("FRAMES_DELIVERED", at=release + 32)
+    checkpoint(case, sent[3])
+    at = case.configure(at=int(sent[5]["lines"][0]) + 190, mask=mask_of(slices[2:6]), kp=2500, gain_init=1100)
+    case.commit(at=at)
+    checkpoint(case, sent[8])
     case.finish()
 
 
@@ -858,6 +1053,30 @@ def case_carrier(case, coverage, codes):
     for frame in sent[10::25]:
         if frame["length"] == tm.frame_length(0):
             checkpoint(case, frame)
+    case.finish()
+
+
+def case_header_noise(case, coverage):
+    step = tm.signed(tm.RESET_CONFIG["hyp_step"], 16) / 65536
+    hypotheses = [(2 * k - (case.n_hyp - 1)) * step for k in range(case.n_hyp)]
+    middles = [(low + high) / 2 for low, high in zip(hypotheses, hypotheses[1:])]
+
+    # the range ends half a spacing beyond the outer hypotheses; the edge cases sit 1/64 of a spacing inside
+    edge = hypotheses[-1] + step - 2 * step / 64
+    offsets = hypotheses + middles + [-edge, edge]
+    phases = [0.0, 0.25, 0.5, 0.75, 0.1372]
+    sigma = AMPLITUDE / math.sqrt(2 * 10 ** (HEADER_FLOOR_DB / 10))
+    rng = case.rng
+    slices = [int(s) for s in rng.permutation(256)]
+    specs = []
+    for _ in range(2):
+        for frequency in offsets:
+            for phase in phases:
+                specs.append(dict(code=short_code(rng), slice=slices[len(specs)], frequency=frequency, phase=phase,
+                                  noise=sigma))
+    case.truth_checked = True
+    case.startup(mask=mask_of(spec["slice"] for spec in specs))
+    case.send(specs)
     case.finish()
 
 
@@ -991,8 +1210,8 @@ CASE_LIST = [
 ]
 
 
-def build(name, function, n_hyp, coverage, seed, *arguments):
-    for attempt in range(8):
+def build(name, function, n_hyp, coverage, seed, *arguments, attempts=8):
+    for attempt in range(attempts):
         state = (coverage.next_slice, set(coverage.slices_seen), set(coverage.codes_seen))
         case = Case(name, seed + 1000 * attempt, n_hyp)
         try:
@@ -1022,7 +1241,9 @@ value a line, and are read with ``$readmemh``.
      - fields
    * - ``sizes.hex``
      - a count
-     - stimulus lines, actions, expected beats, expected frames, selected frames on time
+     - stimulus lines, actions, expected beats, expected frames, selected frames on time,
+       transmitted frames in ``truth.hex``, first beat of ``expect_alt.hex`` in ``expect.hex``,
+       lines of ``expect_alt.hex``
    * - ``stimulus.hex``
      - a ``clk`` cycle
      - [54] ``rst_n``, [53] ``m_axis_tready``, [52] ``s_axis_tvalid``, [49:48] ``s_axis_tkeep``,
@@ -1035,6 +1256,15 @@ value a line, and are read with ``$readmemh``.
      - an egress beat
      - [127:120] flags, [119:96] stimulus line of the later symbol, [66] ``tlast``, [65:64]
        ``tkeep``, [62:48] ``tuser``, [47:0] ``tdata``
+   * - ``expect_alt.hex``
+     - an egress beat
+     - as ``expect.hex``, the beats from the first difference on if an interrupted commit was
+       not loaded (only where a case has one)
+   * - ``truth.hex``
+     - a transmitted frame
+     - [40] the mask selects it, [39:16] stimulus line of frame symbol 1, [14:8] PLS code,
+       [7:0] slice identifier, as sent rather than as the model decodes them (only where the
+       bench checks them)
 
 Line ``n`` of ``stimulus.hex`` is driven after the falling edge of ``clk`` and sampled at the
 next rising edge, which is rising edge ``n``. An action starts at the first ``pclk`` cycle after
@@ -1078,6 +1308,8 @@ its cycle is reached. Beats are listed frame by frame in delivery order.
      - the beat must leave exactly 532 cycles after its later symbol
    * - 3
      - the frame belongs to the span that gives the throughput figure
+   * - 4
+     - last beat of a frame before ``rst_n`` cuts it; the reset must come before any other beat
 """
 
 
@@ -1109,6 +1341,9 @@ def main():
     missing_codes = coverage.missing_codes()
     if missing_slices or missing_codes:
         raise SystemExit(f"not delivered: slices {missing_slices}, codes {[hex(c) for c in missing_codes]}")
+
+    # one seed only, so that no decode error of the model is traded for another noise draw
+    cases.append(build("header_noise", case_header_noise, n_hyp, coverage, 123, attempts=1))
     os.makedirs(CASES, exist_ok=True)
     total = 0
     for case in cases:
@@ -1120,6 +1355,11 @@ def main():
         total += case.cycle
         print(f"{case.name:14s} {case.cycle:7d} cycles {len(case.delivered):4d} frames {beats:7d} beats "
               f"{len(case.actions):4d} actions")
+        if case.truth_checked:
+            print(f"  the model decodes {len(case.decode_errors)} of {len(case.sent)} headers wrong or not at all, "
+                  f"which the bench reports against the transmitted code and slice")
+            for problem in case.decode_errors:
+                print(f"  {problem}")
     with open(os.path.join(CASES, "README.rst"), "w") as handle:
         handle.write(README.format(n_hyp=n_hyp))
     print(f"{total} cycles in all, N_HYP = {n_hyp}, {time.time() - started:.1f} s")

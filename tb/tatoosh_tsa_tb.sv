@@ -5,6 +5,9 @@ module tatoosh_tsa_tb;
   localparam int STIMULUS_DEPTH = 1 << 19;
   localparam int ACTION_DEPTH = 1 << 12;
   localparam int EXPECT_DEPTH = 1 << 19;
+  localparam int ALTERNATIVE_DEPTH = 1 << 16;
+  localparam int TRUTH_DEPTH = 1 << 10;
+  localparam int RELOCK_LIMIT = 1440;
   localparam int DRAIN_LIMIT = 20000;
   localparam int APB_WAIT_LIMIT = 2000;
   localparam int PORT_LATENCY = 532;
@@ -25,6 +28,8 @@ module tatoosh_tsa_tb;
   localparam int BEAT_DROPPABLE = 1;
   localparam int BEAT_LATENCY = 2;
   localparam int BEAT_SPAN = 3;
+  localparam int BEAT_CUT = 4;
+  localparam int TRUTH_SELECTED = 0;
   localparam int ACTION_ERROR = 4;
 
   // ports
@@ -90,7 +95,9 @@ module tatoosh_tsa_tb;
   logic [55:0] stimulus[STIMULUS_DEPTH];
   logic [127:0] actions[ACTION_DEPTH];
   logic [127:0] expected[EXPECT_DEPTH];
-  logic [31:0] sizes[5];
+  logic [127:0] alternative[ALTERNATIVE_DEPTH];
+  logic [47:0] truth[TRUTH_DEPTH];
+  logic [31:0] sizes[8];
 
   string test_name = "workload";
   string folder;
@@ -100,6 +107,9 @@ module tatoosh_tsa_tb;
   int expect_count = 0;
   int frame_count = 0;
   int selected_count = 0;
+  int truth_count = 0;
+  int alternative_start = 0;
+  int alternative_count = 0;
   bit loaded = 1'b0;
 
   initial begin
@@ -112,12 +122,18 @@ module tatoosh_tsa_tb;
     expect_count = int'(sizes[2]);
     frame_count = int'(sizes[3]);
     selected_count = int'(sizes[4]);
+    truth_count = int'(sizes[5]);
+    alternative_start = int'(sizes[6]);
+    alternative_count = int'(sizes[7]);
     if (stimulus_count <= 0 || stimulus_count > STIMULUS_DEPTH || action_count > ACTION_DEPTH
-        || expect_count > EXPECT_DEPTH)
+        || expect_count > EXPECT_DEPTH || truth_count < 0 || truth_count > TRUTH_DEPTH || alternative_count < 0
+        || alternative_count > ALTERNATIVE_DEPTH)
       fail($sformatf("case %s is missing or too large", test_name));
     $readmemh({folder, "/stimulus.hex"}, stimulus, 0, stimulus_count - 1);
     $readmemh({folder, "/actions.hex"}, actions, 0, action_count - 1);
     if (expect_count > 0) $readmemh({folder, "/expect.hex"}, expected, 0, expect_count - 1);
+    if (alternative_count > 0) $readmemh({folder, "/expect_alt.hex"}, alternative, 0, alternative_count - 1);
+    if (truth_count > 0) $readmemh({folder, "/truth.hex"}, truth, 0, truth_count - 1);
     $display("case %s: %0d cycles, %0d actions, %0d frames, %0d beats, clk %0.3f ns", test_name,
              stimulus_count, action_count, frame_count, expect_count, period_ns);
     loaded = 1'b1;
@@ -147,6 +163,9 @@ module tatoosh_tsa_tb;
 
   int late_beats = 0;
   int max_relock = -1;
+  int relocks_over = 0;
+  int relock_misses = 0;
+  int header_misses = 0;
   int max_decision_latency = -1;
   int worst_derotation = DEROTATION;
   int latency_beats = 0;
@@ -193,6 +212,11 @@ module tatoosh_tsa_tb;
   bit presented = 1'b0;
   int presented_at = 0;
   bit holding = 1'b0;
+  bit cut_pending = 1'b0;
+  bit alternative_chosen = 1'b0;
+  bit truth_seen[TRUTH_DEPTH];
+  logic [14:0] last_user = '0;
+  int last_beats = 0;
   logic [65:0] held;
   longint admitted_at[$];
   longint finished_at[$];
@@ -236,11 +260,50 @@ module tatoosh_tsa_tb;
                  $signed(got[24*lane+12+:12]));
   endtask
 
+  // the first beat at which the two outcomes of an interrupted commit differ picks one of them
+  task automatic choose_alternative(input logic [65:0] got);
+    logic [127:0] entry = alternative[0];
+    logic [65:0] other = {entry[66], entry[65:64], entry[62:48], entry[47:0]};
+    alternative_chosen = 1'b1;
+    if ((beat_index >= expect_count || got != expected_beat(beat_index)) && got == other) begin
+      for (int index = 0; index < alternative_count; index++) expected[alternative_start + index] = alternative[index];
+      expect_count = alternative_start + alternative_count;
+      $display("cycle %0d: the interrupted commit was not loaded, the core kept the configuration before it", cycle);
+    end else begin
+      $display("cycle %0d: the interrupted commit was loaded whole", cycle);
+    end
+  endtask
+
+  // the transmitted frame is found from the port latency, so that a wrong decode of the model hides nothing
+  task automatic check_truth(input logic [65:0] got);
+    int line = presented_at - PORT_LATENCY;
+    for (int index = 0; index < truth_count; index++)
+      if (int'(truth[index][39:16]) == line) begin
+        truth_seen[index] = 1'b1;
+        if (got[62:48] != truth[index][14:0]) begin
+          $display("header miss: frame presented at cycle %0d carries code %02h slice %0d, sent as %02h slice %0d",
+                   presented_at, got[62:56], got[55:48], truth[index][14:8], truth[index][7:0]);
+          header_misses++;
+        end
+        return;
+      end
+    $display("header miss: frame presented at cycle %0d (code %02h slice %0d) is no transmitted frame", presented_at,
+             got[62:56], got[55:48]);
+    header_misses++;
+  endtask
+
   task automatic accept(input logic [65:0] got);
     logic [65:0] want;
     logic [7:0] flags;
     int latency;
     bit truncated;
+    if (cut_pending) begin
+      $display("beat tuser %04h tdata %012h presented after the last beat expected ahead of rst_n", got[62:48],
+               got[47:0]);
+      fail($sformatf("frame %0d continues past the beats expected before rst_n", frame_index - 1));
+    end
+    if (alternative_count > 0 && !alternative_chosen && beat_index == alternative_start) choose_alternative(got);
+    if (frame_beat == 0 && truth_count > 0) check_truth(got);
     if (beat_index >= expect_count) begin
       $display("unexpected beat tuser %04h tdata %012h tlast %0d", got[62:48], got[47:0], got[65]);
       fail("more beats than expected");
@@ -289,8 +352,16 @@ module tatoosh_tsa_tb;
       span_symbols += 2;
     end
 
-    if (got[65]) begin
+    if (flags[BEAT_CUT]) begin
       finished_at.push_back(cycle);
+      cut_pending = 1'b1;
+      frame_index++;
+      frame_beat = 0;
+      beat_index++;
+    end else if (got[65]) begin
+      finished_at.push_back(cycle);
+      last_user = got[62:48];
+      last_beats = frame_beat + 1;
       frames_seen++;
       if (truncated) frames_truncated++;
       if (frames_seen % 10 == 0 || truncated)
@@ -307,7 +378,12 @@ module tatoosh_tsa_tb;
 
   task automatic observe();
     if (!rst_n) begin
-      if (cycle > 2 && m_axis_tvalid !== 1'b0) fail("m_axis_tvalid is not low in core reset");
+      if (cycle > 2 && (m_axis_tvalid !== 1'b0 || m_axis_tlast !== 1'b0))
+        fail("m_axis_tvalid or m_axis_tlast is not low in core reset");
+      if (cut_pending) $display("cycle %0d: rst_n cut frame %0d where expected", cycle, frame_index - 1);
+      else if (frame_beat != 0)
+        fail($sformatf("rst_n cut frame %0d after %0d beats, before its expected end", frame_index, frame_beat));
+      cut_pending = 1'b0;
       presented = 1'b0;
       holding = 1'b0;
       return;
@@ -406,6 +482,13 @@ module tatoosh_tsa_tb;
 
   task automatic finish_case();
     if (holding) fail("a beat is still waiting at the end");
+    if (cut_pending) fail("the frame expected to be cut by rst_n is still open at the end");
+    for (int index = 0; index < truth_count; index++)
+      if (truth[index][40 + TRUTH_SELECTED] && !truth_seen[index]) begin
+        $display("header miss: transmitted frame with its symbol 1 at cycle %0d, code %02h slice %0d, not delivered",
+                 truth[index][39:16], truth[index][14:8], truth[index][7:0]);
+        header_misses++;
+      end
     while (beat_index < expect_count && expected_flags(beat_index)[BEAT_DROPPABLE]) begin
       frames_dropped++;
       frame_index++;
@@ -427,6 +510,12 @@ module tatoosh_tsa_tb;
     if (max_decision_latency >= 0) $display("FIGURE decision_latency_cycles %0d", max_decision_latency);
     if (max_relock >= 0) $display("FIGURE relock_symbols %0d", max_relock);
     if (late_beats > 0) fail($sformatf("%0d beats missed the %0d-cycle port latency", late_beats, PORT_LATENCY));
+    if (relocks_over > 0)
+      fail($sformatf("%0d restored frames relock after more than %0d symbols or end unlocked", relocks_over,
+                     RELOCK_LIMIT));
+    if (relock_misses > 0) fail($sformatf("%0d RELOCK reads differ from the model", relock_misses));
+    if (header_misses > 0)
+      fail($sformatf("%0d of %0d transmitted headers decoded wrong, missing or extra", header_misses, truth_count));
     $display("%0d frames delivered, %0d truncated, %0d dropped", frames_seen, frames_truncated, frames_dropped);
     $display("BENCH PASS");
     $finish;
@@ -494,12 +583,18 @@ module tatoosh_tsa_tb;
             fail($sformatf("DECISION_LATENCY reads %0d last, %0d largest", got[7:0], got[15:8]));
           max_decision_latency = int'(got[15:8]);
         end
+        // every restored frame counts, and a frame that ends unlocked reads 0xFFFF and so stays in the figure
         OP_RELOCK: begin
           apb_access(1'b0, address, '0, '0, got, error);
-          compare(number, address, got, data, mask, error, 1'b0);
-          $display("cycle %0d: RELOCK %0d symbols, restored phase error %0d", cycle, got[15:0], got[31:16]);
+          $display("cycle %0d: RELOCK %0d symbols, restored phase error %0d, after slice %0d (%0d beats)", cycle,
+                   got[15:0], got[31:16], last_user[7:0], last_beats);
+          if (error !== 1'b0 || ((got ^ data) & mask) != 0) begin
+            $display("action %0d: RELOCK read %08h pslverr %0d, the model expects %08h under mask %08h", number, got,
+                     error, data, mask);
+            relock_misses++;
+          end
           if (int'(got[15:0]) > max_relock) max_relock = int'(got[15:0]);
-          if (got[15:0] > 1440) fail($sformatf("relock took %0d symbols", got[15:0]));
+          if (got[15:0] > RELOCK_LIMIT) relocks_over++;
         end
         OP_COUNT: begin
           apb_access(1'b0, address, '0, '0, got, error);
