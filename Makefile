@@ -126,23 +126,66 @@ $(FLOW_DIR)/6_final.odb: flow/finish.tcl flow/setup.tcl flow/timing_reports.tcl 
 $(FLOW_DIR)/6_final.gds: flow/stream.py $(FLOW_DIR)/6_final.odb
 	$(call run_stage,6_gds,$(PYTHON_EXE) flow/stream.py $(FLOW_DIR)/6_final.def $@)
 
-# hand-off views, each corner's Liberty from a session of its own
-VIEWS = $(addprefix $(VIEW_DIR)/$(DESIGN_TOP),.lef .v .spef _func.sdc _shift.sdc _slow.lib _fast.lib)
-views: $(VIEWS)
+# hand-off views
+VIEW_BASE = $(VIEW_DIR)/$(DESIGN_TOP)
+VIEWS = $(addprefix $(VIEW_BASE),.gds .lef .v _pg.v _typ.spef _slow.spef _fast.spef _func.sdc _shift.sdc _slow.lib _fast.lib)
+VIEW_REPORTS = $(addprefix $(REPORT_DIR)/views_,gds.txt lef.txt func.txt shift.txt liberty.txt)
+UNDRIVEN_SDC = $(FLOW_DIR)/views_func_undriven.sdc
+views: $(VIEWS) $(VIEW_REPORTS)
 
-$(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v $(VIEW_DIR)/$(DESIGN_TOP).spef &: flow/views.tcl $(FLOW_DIR)/6_final.odb
+$(VIEW_BASE).gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE)_pg.v &: flow/views.tcl $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(VIEW_DIR)
 	$(call run_stage,views_abstract,env VIEW_STEP=abstract $(OPENROAD) flow/views.tcl)
 
-$(VIEW_DIR)/$(DESIGN_TOP)_%.sdc: flow/views.tcl $(FLOW_DIR)/6_final.odb $(VIEW_DIR)/$(DESIGN_TOP).spef $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEW_BASE)_typ.spef: flow/views.tcl $(FLOW_DIR)/6_final.odb
+	@mkdir -p $(VIEW_DIR)
+	$(call run_stage,views_extract,env VIEW_STEP=extract $(OPENROAD) flow/views.tcl)
+
+# the slow and fast corners scale the extracted capacitance through the SPEF's unit, as sign-off does
+RC_SCALE_slow = 1.12
+RC_SCALE_fast = 0.88
+
+$(VIEW_BASE)_slow.spef $(VIEW_BASE)_fast.spef: $(VIEW_BASE)_%.spef: $(VIEW_BASE)_typ.spef
+	sed '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT $(RC_SCALE_$*) PF/' $< > $@
+	@head -n 30 $@ | grep -qx '\*C_UNIT $(RC_SCALE_$*) PF' || { echo "$@: no C_UNIT of 1 PF to scale"; rm -f $@; exit 1; }
+
+$(VIEW_BASE)_func.sdc $(VIEW_BASE)_shift.sdc: $(VIEW_BASE)_%.sdc: flow/views.tcl $(FLOW_DIR)/6_final.odb \
+		$(VIEW_BASE)_slow.spef $(VIEW_BASE)_fast.spef $(FUNC_SDC) $(SHIFT_SDC)
 	$(call run_stage,views_$*,env VIEW_STEP=$* $(OPENROAD) flow/views.tcl)
 
-$(VIEW_DIR)/func_undriven.sdc: $(FUNC_SDC)
-	@mkdir -p $(VIEW_DIR)
+$(UNDRIVEN_SDC): $(FUNC_SDC)
+	@mkdir -p $(FLOW_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEW_DIR)/$(DESIGN_TOP)_%.lib: flow/views.tcl $(FLOW_DIR)/6_final.odb $(VIEW_DIR)/$(DESIGN_TOP).spef $(VIEW_DIR)/func_undriven.sdc
-	$(call run_stage,views_$*,env VIEW_STEP=$* $(OPENROAD) flow/views.tcl)
+$(VIEW_BASE)_slow.lib $(VIEW_BASE)_fast.lib: $(VIEW_BASE)_%.lib: flow/views.tcl $(FLOW_DIR)/6_final.odb \
+		$(VIEW_BASE)_%.spef $(UNDRIVEN_SDC)
+	$(call run_stage,views_$*,env VIEW_STEP=$* UNDRIVEN_SDC=$(UNDRIVEN_SDC) $(OPENROAD) flow/views.tcl)
+
+# every view read back; a report is written only when its check passes
+$(REPORT_DIR)/views_gds.txt: $(VIEW_BASE).gds $(VIEW_BASE).lef
+	@mkdir -p $(REPORT_DIR)
+	$(PYTHON_EXE) -c 'import re, sys, klayout.db as db; \
+		layout = db.Layout(); layout.read(sys.argv[1]); \
+		tops = ",".join(cell.name for cell in layout.top_cells()); box = layout.top_cells()[0].dbbox(); \
+		width, height = (float(value) for value in re.search(r"SIZE (\S+) BY (\S+) ;", open(sys.argv[2]).read()).groups()); \
+		print("gds top cell %s, extent %.2f x %.2f um, lef %.2f x %.2f um" % (tops, box.width(), box.height(), width, height)); \
+		sys.exit(tops != sys.argv[3] or abs(box.width() - width) > 0.001 or abs(box.height() - height) > 0.001)' \
+		$(VIEW_BASE).gds $(VIEW_BASE).lef $(DESIGN_TOP) > $@.part
+	mv $@.part $@
+
+$(REPORT_DIR)/views_lef.txt: flow/views_check.tcl flow/floorplan.tcl $(FLOW_DIR)/6_final.odb $(VIEW_BASE).lef
+	$(call run_stage,views_check_lef,env VIEW_STEP=lef $(OPENROAD) flow/views_check.tcl)
+
+$(REPORT_DIR)/views_func.txt $(REPORT_DIR)/views_shift.txt: $(REPORT_DIR)/views_%.txt: flow/views_check.tcl \
+		$(VIEW_BASE).v $(VIEW_BASE)_pg.v $(VIEW_BASE)_slow.spef $(VIEW_BASE)_fast.spef $(VIEW_BASE)_%.sdc
+	$(call run_stage,views_check_$*,env VIEW_STEP=$* $(OPENROAD) flow/views_check.tcl)
+
+$(REPORT_DIR)/views_liberty.txt: flow/views_check.tcl $(VIEW_BASE)_slow.lib $(VIEW_BASE)_fast.lib
+	$(call run_stage,views_check_liberty,env VIEW_STEP=liberty $(OPENROAD) flow/views_check.tcl)
 
 # layout pictures of the placed and the routed design, and the floorplan by unit from the placed database
 .PHONY: floorplan-picture

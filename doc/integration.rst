@@ -1,47 +1,455 @@
-Integration notes
-=================
+Tatoosh-TSA integration notes
+=============================
 
-Tatoosh-TSA is delivered as a hard macro with its GDS, LEF, Liberty timing models at
-the slow and fast corners, the final netlist, its SPEF and the SDC of each mode. The
-chip has two instances, one per tuner input.
+Tatoosh-TSA is the time-slice acquisition front end of the receiver. It is delivered
+to chip integration as a hard macro, and the chip places it twice, one instance per
+tuner input. Each instance takes two symbols per cycle from its front end on the west
+edge, delivers the selected frames to the demapper on the east edge and is controlled
+over APB4 on the north edge. The block is one flat level on IHP SG13G2 with five SRAM
+macros. The core runs on ``clk`` at 120 MHz and the APB on ``pclk`` at 50 MHz,
+asynchronous to each other. Function, ports and registers are defined in the
+Tatoosh-TSA specification and the Tatoosh-TSA interface specification.
 
-Placement and pins
-------------------
+Every figure below names the run that gave it. Run r08 (commit ``0e96054``) is the
+routed database that the views are built from. It is not signed off, because its
+sign-off run left 13 slew and 5 capacitance pins open and did not run DRC. Figures at
+the fast corner are estimates, for the reason given under Views.
 
-``clk`` and ``rst_n`` enter at the southwest corner, next to the chip's clock divider
-beside the ADC interface. Place the macro so that the symbol input pins on the west
-edge face the front end and the egress pins on the east edge face the demapper. The
-APB pins are on the north edge and the test pins on the south edge. Signal pins are
-on Metal2 and Metal3. TopMetal2 is free over the whole macro.
+Outline and pins
+----------------
 
-Power
------
+The die is 2475.84 x 1557.36 um with the long side east-west. The core is 2455.68 x
+1534.68 um, inset by 10.08 um at the west and east edges and by 11.34 um at the south
+and north edges (r08). Pin positions below are the pin centres, measured from the
+die's southwest corner along the edge (y on the west and east edges, x on the north and
+south edges), as read from the LEF of r08.
 
-The supply pins ``VDD`` and ``VSS`` are TopMetal1 straps. Connect them from a
-TopMetal2 grid over their whole length. The block's static drop is within 2.5% of
-the supply at its own pins, so the chip grid must keep its own drop to the chip's
-remaining budget.
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - layer
+     - span along the edge (um)
+     - pitch (um)
+   * - ``clk``, ``rst_n``
+     - 2
+     - west
+     - Metal3
+     - 28.56 to 29.40
+     - 0.84
+   * - ``s_axis_tdata``, ``s_axis_tkeep``, ``s_axis_tvalid``
+     - 51
+     - west
+     - Metal3
+     - 650.16 to 692.16
+     - 0.84
+   * - ``m_axis_*``, ``m_axis_tready`` included
+     - 68
+     - east
+     - Metal3
+     - 630.00 to 686.28
+     - 0.84
+   * - ``pclk``, ``presetn``, ``apb_*``, ``scan_in[8]``, ``scan_out[8]``
+     - 89
+     - north
+     - Metal4
+     - 1729.92 to 1814.40
+     - 0.96
+   * - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+     - south
+     - Metal4
+     - 1246.08 to 1262.40
+     - 0.96
+   * - ``VDD``, ``VSS``
+     - 33 straps each
+     - across the die
+     - TopMetal1
+     - 22.58 to 2450.18
+     - 75.6 per supply
+
+Signal pins are 0.20 um wide and reach 0.72 um into the die, at a pitch of two
+routing tracks of their layer. The LEF check of r08 found the size equal to the die,
+230 pins for the 230 ports of the database, every signal pin with the layer and shape
+that the database holds, and every interface on the edge and layer of the table.
+
+The abstract obstructs Metal1 to TopMetal1 over the whole die, so chip routing may
+cross the block only on TopMetal2, which the block leaves free. Place each instance
+with its west edge facing its front end and its east edge facing the demapper. The
+``clk`` pin sits near the southwest corner, so the divider beside the ADC interface
+can reach it with a short wire.
+
+Input capacitance in the slow Liberty view is at most 0.031 pF on a signal pin
+(``m_axis_tready``) and 0.019 pF on ``clk``, but 0.103 pF on ``pclk`` and 0.111 pF on
+``test_mode`` (r08).
 
 Clocks and resets
 -----------------
 
-``clk`` is the ADC clock divided by eight (120 MHz) and must be driven from the
-divider's register with the phase that the front end's launch registers use, since
-the block's input budget of 3.3 ns counts from the mean clock arrival at its input
-registers, and the block's insertion delay is at most 2.7 ns. ``pclk`` (50 MHz) is
-asynchronous to ``clk``. Both resets may be asserted at any time, alone or together,
-and are released synchronously inside the block.
+The clock figures are below. Insertion is the late arrival at the latest
+of all 11,759 ``clk`` sinks, SRAM clock pins included, measured from the ``clk`` pin by
+``scripts/check_clock_tree.tcl`` (``make check-clock``) on the r08 database. The mean
+arrivals are midway between early and late, as the port budgets count them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ns)
+     - slow corner
+     - fast corner (estimate)
+     - run
+   * - insertion, nominal RC
+     - 2.192
+     - not measured
+     - r08, ``make check-clock``
+   * - insertion, maximum or minimum RC
+     - 2.304
+     - 1.141
+     - r08, ``check_clock_tree.tcl`` on the slow or fast SPEF of the views, with that
+       corner's cell and SRAM Liberty
+   * - skew over all sinks, nominal RC
+     - 0.348
+     - not measured
+     - r08, ``make check-clock``
+   * - skew over all sinks, maximum or minimum RC
+     - 0.391
+     - 0.264
+     - r08, as above
+   * - mean arrival over all ``clk`` registers
+     - 1.965
+     - 0.916
+     - r08 sign-off (``clock_arrival``)
+   * - mean arrival at the 150 symbol input registers
+     - 1.998
+     - 0.957
+     - r08, ``views_func.txt``
+   * - mean arrival at the 76 registers behind ``m_axis_tready``
+     - 1.937
+     - 0.897
+     - r08, ``views_func.txt``
+   * - mean arrival at the 66 egress output registers
+     - 1.936
+     - 0.897
+     - r08, ``views_func.txt``
+   * - clock tree path of ``clk`` in the Liberty views, min to max
+     - 1.723 to 2.139
+     - 0.784 to 1.067
+     - r08 views
+   * - mean arrival over all ``pclk`` registers
+     - 1.401
+     - 0.607
+     - r08 sign-off (``clock_arrival``)
+   * - mean arrival at the 417 APB input registers
+     - 1.284
+     - 0.552
+     - r08, ``views_func.txt``
+   * - mean arrival at the 34 APB output registers
+     - 1.376
+     - 0.595
+     - r08, ``views_func.txt``
+   * - clock tree path of ``pclk`` in the Liberty views, min to max
+     - 1.024 to 1.440
+     - 0.463 to 0.672
+     - r08 views
+
+The port registers of each clock lie within 0.194 ns (``clk``) and 0.196 ns (``pclk``)
+of the clock's mean at the slow corner (r08 sign-off, limits 0.5 and 0.6 ns).
+
+``clk`` is the ADC clock divided by eight. The budgets of the symbol input and of the
+egress port count from the mean arrival of ``clk`` at the block's registers, 1.965 ns
+after the ``clk`` pin at the slow corner and 0.916 ns at the fast corner (r08). The
+chip's divider must therefore clock the front end's launch registers that much later
+than it clocks the block's ``clk`` pin, at every corner. In the chip's clock tree the
+``clk`` pin is a sink with its own insertion delay, which the Liberty views carry as
+the clock tree path of ``clk``. A launch that comes later than the block's registers
+uses up the block's setup slack on the symbol input (2.312 ns at the slow corner, r08
+sign-off). A launch that comes earlier uses up its hold slack (0.086 ns at the fast
+corner, r08 sign-off) plus the front end's minimum clock-to-output, which the
+constraints take as zero. The demapper's registers on ``m_axis`` must be clocked the
+same way, and there the setup slack of ``m_axis_tready`` is the smaller margin (0.581
+ns at the slow corner, r08 sign-off). The block's own insertion stays below the cap of 2.7 ns
+that matches the front end's launch registers (2.304 ns at maximum RC, r08).
+
+``pclk`` comes from the chip's APB clock at 50 MHz and needs no relation to ``clk``,
+since every crossing is synchronized inside the block. Its budgets count from the mean
+``pclk`` arrival (1.401 ns at the slow corner, 0.607 ns at the fast corner, r08), so
+the APB master's registers must be clocked that much after the ``pclk`` pin.
+
+Both resets are low active, may be asserted at any time, alone or together, and are
+released inside the block through a two-stage synchronizer on their own clock. In mode
+``shift`` (``test_mode`` high) the synchronizers pass the reset pins straight to the
+flip-flops. What each reset does alone is specified in the Tatoosh-TSA interface
+specification, section Outcomes where requests meet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - effect of this reset alone
+   * - ``rst_n``
+     - ``clk``
+     - Input beats are ignored, ``m_axis_tvalid`` is low and every waiting frame is
+       lost. A frame that is leaving on ``m_axis`` ends without its TLAST beat, so the
+       demapper must discard a frame that is open when ``rst_n`` is asserted. APB
+       configuration reads and writes keep working, and status reads return
+       ``apb_pslverr``. After the release the beats of the first two edges are ignored,
+       and the core reloads its shadow configuration as described under Software.
+   * - ``presetn``
+     - ``pclk``
+     - The core keeps running on its shadow configuration and keeps delivering frames.
+       No commit starts or completes. After the release the first access waits until
+       the staged registers are cleared (about 10 ``pclk`` cycles) and then reads reset
+       values. A commit in flight at the assertion is loaded whole or not at all.
+
+Port timing
+-----------
+
+The Liberty views count every arc from the block's clock pin and hold the insertion
+delay of each clock as its clock tree path. They must be timed with propagated clocks,
+because with an ideal clock the timer takes that insertion off every arc. They include
+neither the 5% derates nor the clock uncertainty, which the chip's constraints add. An
+input meets its budget when its setup plus the mean arrival is at most the period less
+the uncertainty and the budget. An output meets its budget when its clock-to-output
+less the mean arrival is at most the same amount. That amount is 4.783 ns for the
+symbol input, 3.883 ns for ``m_axis_tready`` and the egress outputs, and 10.4 ns for
+the APB. Because the minimum external delays are zero, an input meets hold when its
+hold plus the hold uncertainty of 0.05 ns is at most the mean arrival, and an output
+when its minimum clock-to-output exceeds the mean arrival by at least 0.05 ns.
+
+The table gives the worst pin of each interface in the Liberty views of r08 (outputs
+loaded with 0.025 pF on ``m_axis`` and 0.015 pF on APB, as in the constraints) and the
+worst slack of the same ports in the r08 sign-off run, which includes derates,
+uncertainty and the budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - slow view (ns)
+     - fast view, estimate (ns)
+     - r08 sign-off slack (ns), setup at slow, hold at fast
+   * - ``s_axis`` inputs
+     - 3.3 ns input delay
+     - setup 0.304, hold 1.120
+     - setup -0.091, hold 0.682
+     - 2.312, 0.086
+   * - ``m_axis_tready``
+     - 4.2 ns input delay
+     - setup 1.093, hold 1.233
+     - setup 0.275, hold 0.635
+     - 0.581, 0.157
+   * - ``m_axis`` outputs
+     - 4.2 ns output delay
+     - clock-to-output 2.988, minimum 2.584
+     - clock-to-output 1.300, minimum 1.172
+     - 2.901, 0.156
+   * - APB inputs
+     - 9 ns input delay
+     - setup 6.893, hold 0.170
+     - setup 2.241, hold 0.191
+     - 1.910, 0.236
+   * - APB outputs
+     - 9 ns output delay
+     - clock-to-output 2.412, minimum 1.781
+     - clock-to-output 0.981, minimum 0.787
+     - 9.205, 0.151
+
+The worst pins in the views are ``s_axis_tdata[4]`` (setup), ``s_axis_tdata[9]`` and
+``s_axis_tdata[7]`` (hold), ``m_axis_tuser[7]`` and ``m_axis_tdata[16]``,
+``apb_paddr[9]``, ``apb_pwdata[1]``, ``apb_prdata[5]`` and ``apb_prdata[31]``. For
+example, the symbol input at the slow corner needs 0.304 + 1.965 = 2.269 ns of the
+4.783 ns, which leaves 2.514 ns before derates against the 2.312 ns that sign-off
+finds with them.
+
+The views are characterised from the kit's cell Liberty (revision 0.1.4), which the
+flow reads. The r08 sign-off run read the OpenROAD platform's copies of the same
+libraries (revision 0.1.3), whose cell delays on the worst path are 3 to 6% lower. On the r08 views the worst
+internal setup slack is therefore 0.047 ns at the slow corner, where sign-off finds
+0.361 ns on the same path (``views_func.txt``), and the views are the more pessimistic.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are the block's TopMetal1 straps: 33 of each, 2.2 um wide, running
+north-south over the core height, in pairs 4.0 um apart at a pair pitch of 75.6 um
+(``flow/pdn.tcl``). Below them the grid ties the Metal1 rails of the rows straight up
+to TopMetal1, and Metal5 straps cross the SRAMs' Metal4 supply pins. The chip grid
+connects from above with horizontal TopMetal2 straps crossing every TopMetal1 strap,
+with TopVia2 at each crossing. TopMetal2 is free over the whole block.
+
+The block's static drop at r08 is 0.14% on ``VDD`` (1.71 mV) and 0.10% on ``VSS``
+(1.2 mV), on the sustained workload's activity at the typical corner (129.4 mW, about
+108 mA at 1.2 V), with ideal supplies on all 33 pin shapes of each rail (r08 sign-off).
+The drops of the block and the chip add, and the requirement of 2.5% a rail covers
+their sum. The chip's grid, from its supply pads to the block's TopMetal1 straps, may
+therefore drop at most 2.36% on ``VDD`` and 2.40% on ``VSS`` at each instance, at r08.
+Because the block's figure takes each strap as ideal over its length, the drop along
+a strap between the chip's vias belongs to the chip's share. A TopMetal2 pitch that
+ties every strap at many points keeps it small.
 
 Test
 ----
 
-Scan uses nine chains: eight on ``clk`` and one on ``pclk``. In shift mode drive
-``test_mode`` and ``scan_en`` high and both clocks at 25 MHz. The SRAMs have no
-BIST connection; their BIST pins are tied inactive inside the block.
+Every flip-flop is a scan flip-flop on one of nine chains, and no chain mixes clocks.
+The eight ``clk`` chains have their ports on the south edge and the ``pclk`` chain on
+the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops (r08)
+     - ports
+   * - 0 and 4
+     - ``clk``
+     - 1,468 each
+     - ``scan_in[k]`` to ``scan_out[k]``
+   * - 1, 2, 3, 5, 6 and 7
+     - ``clk``
+     - 1,469 each
+     - ``scan_in[k]`` to ``scan_out[k]``
+   * - 8
+     - ``pclk``
+     - 680
+     - ``scan_in[8]`` to ``scan_out[8]``
+
+The lengths are those stitched by ``flow/scan_chains.tcl`` in r08, 12,430 flip-flops in
+all, and ``make check-scan`` traced the same lengths in the r08 netlist and shifted
+13,006 bits through the nine chains intact at 25 MHz.
+
+To shift, drive ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and ``presetn`` high,
+and run ``clk`` and ``pclk`` at 25 MHz (40 ns). ``test_mode`` makes the two reset
+synchronizers pass the reset pins straight to the flip-flops, so the resets must stay
+inactive while the chains shift. ``scan_en`` selects the scan input of every
+flip-flop, enables the 69 clock gates (``sg13g2_slgcp_1``) through their test enable
+and holds the memory enables of every SRAM off. The ``shift`` constraints allow 10 ns
+of input and output delay on the chain ports against the mean arrival of each chain's
+clock. In mode ``func`` both ``test_mode`` and ``scan_en`` must be low.
+
+The SRAMs' BIST ports are tied inactive inside the wrappers
+(``rtl/tsa_sram_1p_256x64.sv`` and ``rtl/tsa_sram_2p_512x32.sv``), with every BIST
+enable, clock, address, data and mask input at 0. No memory test reaches the block's
+pins, and the SRAM arrays are not on the chains.
 
 Software
 --------
 
-After reset, program the mask, the thresholds and the loop gains, then write
-``COMMIT``. Settings take effect at the boundaries listed in the specification, so a
-change never splits a frame. Status and counters are read on APB at any time.
+Configuration registers are staged on ``pclk`` and reach the core only through
+``COMMIT``, which loads every shadow register in one ``clk`` cycle (Tatoosh-TSA
+interface specification, sections Registers and Commit and reload). A write to a
+configuration register or to ``COMMIT`` while a commit or reload is in flight waits
+with ``apb_pready`` low, and ``COMMIT`` bit 0 reads 1 until the load. Writing bit 1 with
+bit 0 clears the sticky overflow at that load.
+
+After both resets, wait for the first access to complete, write the configuration
+(``SOF_THRESHOLD``, ``HYP_STEP``, ``SYNC_CTRL``, ``LOOP_KP``, ``LOOP_KF``, ``LOOP_KA``,
+``GAIN_INIT``, ``TARGET``, ``LOCK_SHIFT``, ``MASK0`` to ``MASK7``) and then write
+``COMMIT`` bit 0. A commit written while the core is still in reset completes at once,
+and its values load when ``rst_n`` ends.
+
+After ``rst_n`` alone, the core reloads the staged values as it leaves reset if no
+staged register was written since the last commit. Otherwise it waits for the next
+commit, and ``COMMIT`` bit 2 reads 1 until software writes ``COMMIT``. No frame is
+selected before the reload.
+
+After ``presetn`` alone, the core keeps its shadow configuration while the staged
+registers read their reset values. Software must write the whole configuration again
+before its next commit, because a commit loads every shadow register from the staged
+set.
+
+Each setting takes effect at the boundary given in the Tatoosh-TSA specification,
+section Configuration and resets, so that a change never splits a frame.
+
+Views
+-----
+
+``make views`` builds every view from the final database into ``VIEW_DIR``
+(``build/flow/views``) and then reads each one back. A read-back writes its report into
+``build/flow/reports`` only when it passes, so a failed check is run again by the next
+``make views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - read back by
+   * - ``tatoosh_tsa.gds``
+     - layout, a copy of the flow's final GDS
+     - KLayout, which finds one top cell ``tatoosh_tsa`` with the extent of the LEF
+       size (``views_gds.txt``)
+   * - ``tatoosh_tsa.lef``
+     - abstract with outline, pins and obstructions
+     - compared with the database (``views_lef.txt``)
+   * - ``tatoosh_tsa.v``
+     - final netlist
+     - linked with the slow and fast SPEF and the ``func`` SDC (``views_func.txt``)
+   * - ``tatoosh_tsa_pg.v``
+     - final netlist with ``VDD`` and ``VSS``
+     - linked with the slow and fast SPEF and the ``shift`` SDC (``views_shift.txt``)
+   * - ``tatoosh_tsa_typ.spef``, ``tatoosh_tsa_slow.spef``, ``tatoosh_tsa_fast.spef``
+     - parasitics at nominal, maximum and minimum RC
+     - annotated on every loaded net, scale checked on one net (``views_func.txt``)
+   * - ``tatoosh_tsa_func.sdc``, ``tatoosh_tsa_shift.sdc``
+     - constraints of each mode
+     - read on the netlists above
+   * - ``tatoosh_tsa_slow.lib``, ``tatoosh_tsa_fast.lib``
+     - timing models of mode ``func``
+     - linked with the LEF in a wrapper, one arc of each interface reported
+       (``views_liberty.txt``)
+
+The parasitics come from one extraction with the kit's OpenRCX rules, after the cut
+resistances are set as sign-off sets them (``Cont`` 22.0 ohm, ``Via1`` to ``Via4``
+20.0 ohm, ``TopVia1`` 4.0 ohm, ``TopVia2`` 2.2 ohm). That extraction is the typical
+SPEF. The slow and fast SPEF hold the same values under a ``*C_UNIT`` of 1.12 PF and
+0.88 PF, which is how sign-off takes the capacitance at maximum and minimum RC. For
+r08 the three files match those of the sign-off run apart from their date line.
+
+Each Liberty view is written by ``write_timing_model`` in an OpenROAD session of its
+own, from the final database, that corner's cell and SRAM Liberty and that corner's
+SPEF, under the ``func`` constraints without their port driving cells. The slow view
+is at 1.08 V and 125 C with maximum RC. The fast view is at 1.32 V with minimum RC, with
+the standard cells at -40 C and the SRAMs at -55 C, because the kit's fast SRAM
+Liberty exists only at -55 C. Every fast-corner figure in these notes rests on that
+mixed view or on the same Liberty set and is marked as an estimate.
+
+The SDC files are written by ``write_sdc`` after the flow's constraints are read on the
+final database with the slow and fast SPEF. The port delays therefore refer to fixed
+register clock pins (``u_carrier.g_lane[0].cosine_magnitude[8]_reg/CLK`` for ``clk``
+and ``u_apb_regs.prdata_q[10]_reg/CLK`` for ``pclk`` at r08), chosen nearest the mean
+clock arrival at both corners. A last line sets on-chip-variation analysis, which
+``write_sdc`` leaves out and which the 5% early and late derates need.
+
+Limits of the views
+-------------------
+
+The views leave out the following.
+
+- The Liberty views cover mode ``func`` at the slow and fast corners only, with no arcs
+  of mode ``shift`` and no typical corner.
+- ``write_timing_model`` writes no power data and no slew or capacitance limits on the
+  pins.
+- The Liberty views list ``VDD`` and ``VSS`` as inputs without arcs rather than as
+  supply pins.
+- The crossings between ``clk`` and ``pclk`` are synchronized inside the block and do
+  not appear in the models.
+
+Both netlists hold every instance of the layout, filler and antenna cells included
+(245,484 at r08). The netlist with supply pins links with warnings (STA-0201) that the
+supply pins of filler and antenna cells are not found, and the timer ignores those
+pins. The first 1,000 warnings, which are all that the tool prints, name only such
+cells.
+
+The following was not run on r08.
+
+- DRC was left out of the sign-off run.
+- The Liberty views were read back and one arc of each interface reported, but no
+  chip-level timing was run with them against the block's netlist and SPEF.
+- Insertion delay and skew were not measured at the fast corner with nominal RC.
+- No constraints exist for scan capture, so its timing was not checked.
+- The IR drop of the chip's grid with two instances was not analysed.
