@@ -106,7 +106,10 @@ proc report_worst_paths {corner count} {
         }
         set start [get_full_name [get_property $path startpoint]]
         set end [get_full_name [get_property $path endpoint]]
-        lappend rows [list [get_property $path slack] [pin_unit $start] [pin_unit $end] $length $start $end]
+        if {![info exists seen($end)]} {
+            set seen($end) 1
+            lappend rows [list [get_property $path slack] [pin_unit $start] [pin_unit $end] $length $start $end]
+        }
     }
     puts [format "%8s %-18s %-18s %9s  %s" slack from to length "startpoint -> endpoint"]
     foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
