@@ -285,8 +285,11 @@ The block's static drop at r08 is 0.14% on ``VDD`` (1.71 mV) and 0.10% on ``VSS`
 (1.2 mV), on the sustained workload's activity at the typical corner (129.4 mW, about
 108 mA at 1.2 V), with ideal supplies on all 33 pin shapes of each rail (r08 sign-off).
 The drops of the block and the chip add, and the requirement of 2.5% a rail covers
-their sum. The chip's grid, from its supply pads to the block's TopMetal1 straps, may
-therefore drop at most 2.36% on ``VDD`` and 2.40% on ``VSS`` at each instance, at r08.
+their sum. The specification allots the block 0.5% a rail, so the chip's grid, from
+its supply pads to the block's TopMetal1 straps, may drop at most 2.0% at each
+instance. With the block's measured drop at r08 the sum would stay within 2.5% up to
+a chip drop of 2.36% on ``VDD`` and 2.40% on ``VSS``, but the allotment is what the
+chip should design to.
 Because the block's figure takes each strap as ideal over its length, the drop along
 a strap between the chip's vias belongs to the chip's share. A TopMetal2 pitch that
 ties every strap at many points keeps it small.
