@@ -65,11 +65,17 @@ puts "eco: [llength $violators] pins over a slew or capacitance limit at the mar
 remove_fillers
 global_route -start_incremental
 
-# A weak buffer or inverter is made stronger. Any other driver gets a strong buffer beside it, so that it
-# drives one short wire. A far SRAM input also gets a buffer of its own at the pin, because the macro's
-# input slew limit is the tightest on the block.
+# A driver with a stronger cell of its own function is given it. Any other driver gets strong buffers
+# beside it, at most seven loads each for the fanout limit, so that it drives short wires. A far SRAM input
+# also gets a buffer of its own at the pin, because the macro's input slew limit is the tightest on the block.
 set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
     sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+foreach cell [get_lib_cells */sg13g2_*_1] {
+    set name [get_name $cell]
+    if {[regexp {^(sg13g2_\w+)_1$} $name -> base] && ![dict exists $stronger $name] && [llength [get_lib_cells -quiet */${base}_2]] > 0} {
+        dict set stronger $name ${base}_2
+    }
+}
 set electrical_nets [dict create]
 set sta_nets [dict create]
 foreach pin $violators {
@@ -81,12 +87,14 @@ foreach pin $violators {
 set resized 0
 set split 0
 set pin_buffers 0
+set fixed_nets {}
 dict for {name pins} $electrical_nets {
     set net [$block findNet $name]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
         continue
     }
+    lappend fixed_nets [dict get $sta_nets $name]
     set driver_inst [$driver getInst]
     set master [[$driver_inst getMaster] getName]
     lassign [iterm_center $driver] driver_x driver_y
@@ -95,8 +103,9 @@ dict for {name pins} $electrical_nets {
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
             lassign [iterm_center $iterm] pin_x pin_y
             if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > 150.0} {
-                insert_buffer -buffer_cell sg13g2_buf_4 -net [dict get $sta_nets $name] -load_pins [get_pins $pin] -location [list $pin_x $pin_y] \
-                    -buffer_name eco_pin_$pin_buffers -net_name eco_pin_${pin_buffers}_net
+                set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [dict get $sta_nets $name] -load_pins [get_pins $pin] \
+                    -location [list $pin_x $pin_y] -buffer_name eco_pin_$pin_buffers -net_name eco_pin_${pin_buffers}_net]
+                lappend fixed_nets [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
                 incr pin_buffers
             }
         }
@@ -105,13 +114,28 @@ dict for {name pins} $electrical_nets {
         set driver_pin [get_pins -of_objects [dict get $sta_nets $name] -filter "direction == output"]
         replace_cell [get_cells -of_objects $driver_pin] [dict get $stronger $master]
         incr resized
-    } else {
-        insert_buffer -buffer_cell sg13g2_buf_4 -net [dict get $sta_nets $name] -location [list $driver_x $driver_y] \
-            -buffer_name eco_split_$split -net_name eco_split_${split}_net
+        continue
+    }
+    set loads [lsort -real -index 0 [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] ? [list [expr {[tcl::mathop::+ {*}[iterm_center $iterm]]}] $iterm] : [continue]}
+    }]]
+    for {set first 0} {$first < [llength $loads]} {incr first 7} {
+        set group [lmap load [lrange $loads $first [expr {$first + 6}]] {
+            set iterm [lindex $load 1]
+            sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [dict get $sta_nets $name] -load_pins $group \
+            -location [list $driver_x $driver_y] -buffer_name eco_split_$split -net_name eco_split_${split}_net]
+        lappend fixed_nets [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
         incr split
     }
 }
-puts "eco: $resized drivers made stronger, $split drivers given a buffer, $pin_buffers buffers at SRAM pins"
+puts "eco: $resized drivers made stronger, $split buffers beside drivers, $pin_buffers buffers at SRAM pins"
+
+# the estimate-driven repairs below would undo these on the estimates
+if {[llength $fixed_nets] > 0} {
+    set_dont_touch $fixed_nets
+}
 
 # Nets that the repair touches are estimated from global routes, which detailed routes outgrow, so the
 # limits are met with a margin. Setup and hold keep margins for the capacitance that sign-off adds at the
@@ -119,6 +143,9 @@ puts "eco: $resized drivers made stronger, $split drivers given a buffer, $pin_b
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
 repair_timing -hold -hold_margin 0.08 -max_utilization 70
+if {[llength $fixed_nets] > 0} {
+    unset_dont_touch $fixed_nets
+}
 
 # Each chain input reaches its first flip-flop through the port buffer alone, and mode shift gives it no
 # input delay, so a delay cell is placed before that flip-flop to hold at the fast corner. The flow times
