@@ -114,9 +114,13 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        141 symbols from the SOF centre, so at 5 dB about 28% of headers turn by over
        90 degrees and decode to another valid identifier.
      - high
-     - Still open. The design decodes with the SOF estimate; a second estimate over the
-       known PLS symbols before the identifier transform is not built yet.
-     - listed as a miss; the bench runs are noise-free or at high SNR
+     - The PLS code is decoded first with the SOF estimate. A second estimate over the
+       90 known symbols (the SOF and the PLS code, modulated again from the decoded
+       code) gives the phase and frequency for the identifier and for the frame start.
+       The decision comes 59 cycles after the last header symbol. The header decode is
+       supported from 10 dB Es/N0, with a header error rate of 5.1e-4 there.
+     - bench ``test=header_noise`` (50 headers at 10 dB across the acquisition range and
+       every phase quadrant, TUSER against what was sent)
    * - C2
      - An SOF threshold or step committed wrongly stops detection, and a corrected
        value waits for a frame start at the derotator that can never come.
@@ -156,3 +160,76 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        even symbol is always written, and the truncated frame ends in the reserved row
        with TKEEP 2'b01.
      - bench ``test=overflow``
+   * - C7
+     - At the reset loop gains about a third of a slice's early revisits end their frame
+       unlocked, because the frequency stored after a short frame was corrected only at
+       the header block and the first visit started from the SOF-only estimate. The
+       relock run passed only with ``LOCK_SHIFT`` 2 and warm-up visits.
+     - high
+     - Every frame starts from the second header estimate's phase. It takes the stored
+       frequency only when the stored frame locked at its header block and ended its
+       last block with a positive in-phase sum, and the second estimate's frequency
+       otherwise. ``LOOP_KP`` resets to 3072. Frames with exactly one pilot block that
+       start from the header's frequency still end unlocked in some cases (7.4% without
+       noise), as the specification's relock table states.
+     - bench ``test=relock`` at the reset configuration with no warm-up visits,
+       revisits after the shortest and longest frames and after 180-degree phase turns
+
+Review of the header estimate change
+------------------------------------
+
+The change for cases C1 and C7 was reviewed in the same way, by a reviewer who had no
+part in it and was given the requirements, the changed specification sections and,
+for their definitions, the unchanged sections on the frame format, number formats and
+acquisition. The reviewer worked headers at the floor and across the acquisition
+range, holes around the decision, fixed-point widths, and restored slices through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A frame with exactly one pilot block (20 to 32 slots) that starts from the
+       header's frequency keeps most of that estimate's error until its pilot block,
+       about 1,331 times the frequency error in phase, so at 26 dB 57% of them end
+       unlocked, and so does about a third of first revisits of a slice first seen in
+       such a frame.
+     - high
+     - The stored frequency is now trusted when its frame locked at the header block and
+       ended its last block with a positive in-phase sum, which includes frames without
+       a pilot block. Of four start rules compared on 18,000 revisits at each Es/N0,
+       this one had the fewest failures (556 at 26 dB against 1,756 before). One-pilot
+       frames that start from the header's frequency still end unlocked in some cases,
+       which the relock table in the specification states.
+     - bench ``test=relock``; the specification's relock table
+   * - H2
+     - Frames of one slice back to back: the next frame's start values seemed to need
+       a write-back that comes after the previous frame's last symbol.
+     - high as read
+     - Not a fault of the design. The start values are taken from the previous frame's
+       live loop registers, or from its retire registers while its write-back is
+       pending, and they are final at least 26 symbols before its last symbol. The
+       context store text now says so.
+     - bench ``test=gaps`` (back-to-back frames of one slice, bit-exact)
+   * - H3
+     - The start phase is carried back to index 0 with the header's frequency but
+       carried forward with the stored one, which adds phase error at the header block
+       of a restored slice.
+     - low
+     - Not changed. A start phase corrected by 45 times the difference of the two
+       frequencies gave no fewer failures in the comparison of H1 (15 relock misses at
+       22 dB with and without it).
+     - the comparison of H1
+   * - H4
+     - If ``25 * f24 + 1`` were wrapped to 24 bits before the shift, a fine frequency
+       beyond 93.6 degrees a symbol would give a phase 180 degrees off.
+     - low
+     - The specification states a 25-bit signed intermediate, which the model and the
+       RTL already use.
+     - bench ``test=header_noise`` and ``test=carrier`` (offsets at the range edges)
+

@@ -122,7 +122,8 @@ of cycles, whatever the holes.
    * - ``tsa_frame_sync``
      - search, verify and lock, flywheel, superframe counter
    * - ``tsa_header_collect``
-     - phase and fine frequency from the correlator sums, header soft values
+     - first estimate from the correlator sums, second estimate over the known
+       header symbols, header soft values
    * - ``tsa_slice_decoder``
      - fast Hadamard transforms, maximum search, mask test, select decision
    * - ``tsa_context``
@@ -262,7 +263,12 @@ superframe is cleared there and incremented at every other decoded frame.
 Header estimates
 ~~~~~~~~~~~~~~~~
 
-For the accepted position ``p`` with best hypothesis ``k``:
+The header is decoded with two carrier estimates. The first comes from the SOF
+segment sums and serves the PLS code. The second is taken over the 90 known symbols,
+which are the SOF and the PLS code re-modulated from its decoded value, and serves the
+slice identifier and the carrier.
+
+The first estimate, for the accepted position ``p`` with best hypothesis ``k``:
 
 .. code-block:: text
 
@@ -271,15 +277,65 @@ For the accepted position ``p`` with best hypothesis ``k``:
    f24 = rnd(aD * 5041, 8)          (fine frequency, aD / 13, aD taken as signed)
    F_acq = (sign-extended step[k] << 8) + f24      mod 2^24
    PHI0  = ((theta_ref + aS) << 8) - ((25 * f24 + 1) >> 1)   mod 2^24
+   PH(m) = PHI0 + F_acq * m                        mod 2^24
 
 ``F_acq`` is the acquisition frequency and ``PHI0`` the carrier phase at frame index 0,
-both in 24-bit units.
+both in 24-bit units. ``f24`` lies within plus and minus 645,248, and ``25 * f24 + 1``
+is formed as a 25-bit signed value and shifted without a wrap to 24 bits. A wrap
+before the shift would turn ``PHI0`` by 180 degrees whenever ``|f24|`` exceeds
+335,544.
+
+For the second estimate, each known symbol ``m`` = 0 to 89 gives three values, with
+``ph = PH(m)[23:8]`` and the raw symbol ``(I, Q)`` at index ``p + m``:
+
+.. code-block:: text
+
+   h      = rot((I >>> 4, Q >>> 4), c(ph))
+   (x, y) = (h.re, h.im) if m is even, else (h.im, -h.re)
+   t      = 1 - 2 sof[m] if m < 26, else 1 - 2 scr[m - 26]
+   value  = sat_8(rnd(t * x, 8))
+   qvalue = sat_8(rnd(t * y, 8))
+   err    = ((ph + 2048) mod 4096) - 2048
+
+For ``m`` of 26 and above, ``value`` is the soft value of the next section. ``err``
+is ``ph`` less the angle ``4096 * c(ph)`` of the coarse rotation. Once the PLS code
+is decoded, ``k[m] = 1 - 2 c[m]`` for ``m`` = 26 to 89, where ``c[m]`` is the code
+bit that the decoded code places at index ``m`` before scrambling, and ``k[m] = 1``
+for the SOF. Then:
+
+.. code-block:: text
+
+   H1 = sum over m = 0..45  of k[m] * (value, qvalue)
+   H2 = sum over m = 46..89 of k[m] * (value, qvalue)
+   E1 = sum over m = 0..45  of err
+   E2 = sum over m = 46..89 of err
+   b1 = angle(H1.re, H1.im) - rnd(E1 * 1425, 16)          mod 2^16
+   b2 = angle(H2.re, H2.im) - rnd(E2 * 1489, 16)          mod 2^16
+   d  = b2 - b1                      mod 2^16, taken as signed
+   nu = rnd(d * 1456, 8)
+   F_hdr   = F_acq + nu                                    mod 2^24
+   PHI_hdr = PHI0 + (b1 << 8) + (d << 7) - 45 * nu         mod 2^24
+
+``b1`` and ``b2`` are the phases that the first estimate leaves at the centres of the
+two halves (indices 22.5 and 67.5). ``nu`` is their difference over 45 symbols in
+24-bit units, and ``PHI_hdr`` puts their mean at index 45. ``H1`` and ``H2`` need 14
+bits and ``E1`` and ``E2`` 18 bits. Note that ``H1.re + H2.re`` equals the sum of
+``value`` over the SOF plus ``|W|`` of the winning PLS term.
+
+The coarse rotation turns each symbol back by ``4096 * c(ph)``, which falls short of
+``ph`` by ``err`` (up to 11.25 degrees), so the angles of ``H1`` and ``H2`` contain
+the mean of ``err``. When ``F_acq`` is small this error does not average out over a
+half, and its mean over each half (1425 and 1489 are 2^16 / 46 and 2^16 / 44) is
+therefore taken off the angle. Left in, it biases the phase by several degrees at
+high Es/N0, and the extrapolation to the header block multiplies the bias by about
+four.
 
 Header soft values
 ~~~~~~~~~~~~~~~~~~
 
-For ``m`` = 26 to 217, ``PH(m) = PHI0 + F_acq * m`` (mod 2^24), ``ph = PH(m)[23:8]``,
-and with the raw symbol ``y`` at index ``p + m``:
+For ``m`` = 26 to 217, with the raw symbol ``(I, Q)`` at index ``p + m``, the phase
+``P(m)`` is ``PH(m)`` for the PLS code (``m`` up to 89) and ``PHI_hdr + F_hdr * m``
+(mod 2^24) for the slice identifier (``m`` from 90), and ``ph = P(m)[23:8]``:
 
 .. code-block:: text
 
@@ -299,10 +355,208 @@ with the largest ``|W|``. ``q`` is 1 if the winner is a pair-difference term, ``
 is 1 if the winner's ``W`` is negative, and ``w`` is its index. The PLS code is
 ``{q, s, w[4:0]}`` and the slice identifier ``{q, s, w[5:0]}``.
 
+The PLS code is decoded first, from the values of ``m`` = 26 to 89. The second
+estimate is then formed with it, and the slice identifier is decoded from the values
+of ``m`` = 90 to 217.
+
 The frame is selected when its PLS code is valid and ``MASK`` bit ``slice`` is 1.
 The decision is made at most 64 cycles after the last header symbol (index 217) is
 sampled at the input, whatever the holes around it. The design measures this
 latency for every decision and reports it in ``DECISION_LATENCY``.
+
+Decision timing
+~~~~~~~~~~~~~~~
+
+The header collector delays the input beats in a line of registers with two taps.
+A PLS symbol reaches the rotation from the first tap 19 cycles after it is sampled,
+and an identifier symbol from the second tap 42 cycles after. Each step below
+therefore runs a fixed number of cycles after the symbol that it waits for, and the
+decision comes 59 cycles after header symbol 217 is sampled, whatever the holes.
+Symbol 90 cannot be sampled before symbol 89, so the second estimate is ready
+whenever symbol 90 reaches the second tap. The PLS stream leaves the first tap 23
+cycles before the identifier stream can reach the second, so both share the rotation
+and the transform engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - symbol sampled at edge 0
+     - registered at edge
+   * - position record of ``p``
+     - ``p + 26``
+     - 8
+   * - candidate in frame sync, then in the collector
+     - ``p + 26``
+     - 9, 10
+   * - ``D`` and ``S0 + S1``
+     - ``p + 26``
+     - 11
+   * - ``aD`` and ``aS``, two CORDIC steps a cycle
+     - ``p + 26``
+     - 12 to 18
+   * - ``F_acq`` and ``PH(26)`` for the PLS stream
+     - ``p + 26``
+     - 19
+   * - PLS symbol at the first tap
+     - that symbol
+     - 19
+   * - rotation, pair, inner transform
+     - 89
+     - 20 to 23
+   * - four outer rows, maximum search
+     - 89
+     - 24 to 30
+   * - PLS code
+     - 89
+     - 31
+   * - ``H1`` and ``H2``, two adder stages
+     - 89
+     - 32, 33
+   * - ``angle(H1)`` and ``angle(H2)``, two CORDIC steps a cycle
+     - 89
+     - 34 to 40
+   * - ``d``, ``nu`` and ``F_hdr``
+     - 89
+     - 41
+   * - ``P(90)`` for the identifier stream
+     - 89
+     - 42
+   * - identifier symbol at the second tap
+     - that symbol
+     - 42
+   * - rotation, pair, inner transform
+     - 217
+     - 43 to 46
+   * - eight outer rows, maximum search
+     - 217
+     - 47 to 57
+   * - slice identifier, then the select decision
+     - 217
+     - 58, 59
+
+The 26 SOF symbols are held as reduced symbols when symbol 26 reaches the first tap,
+and are rotated one a cycle on their own multipliers once ``PH(0)`` is known. Their
+sums are complete at least 10 cycles before ``H1`` is formed. The CORDICs fold the
+start negation into their first step. Those of the second estimate start from the
+mean of ``err`` and carry 1456 times their angle alongside, as the first estimate
+carries 5041 times ``aD``, so that ``nu`` needs no multiplier after them. The first
+estimate's CORDICs finish before the second estimate's start, so the same units can
+serve both. The 64-cycle bound leaves 5 cycles of margin.
+
+Header decode floor
+~~~~~~~~~~~~~~~~~~~
+
+Es/N0 is referred to the input format as ``A^2 / (2 sigma^2)``, where ``A`` = 1400 is
+the amplitude of a header symbol in LSB of the 12-bit I and Q and ``sigma`` the
+standard deviation of the noise on each of I and Q in LSB (10 dB is ``sigma`` = 313).
+The figures hold at the reset ``SOF_THRESHOLD`` and ``HYP_STEP`` with ``N_HYP`` = 2,
+over carrier offsets across the acquisition range (plus and minus two ``HYP_STEP``,
+0.031 cycle per symbol) and carrier phases in all four quadrants.
+
+The header decode is supported down to an Es/N0 of 10 dB. A header is in error when
+its SOF is not a peak at or above the threshold, or its PLS code or slice identifier
+is wrong. At 10 dB this happens to 5.1 headers in 10,000 (510 of 1,000,000 simulated,
+95% interval 4.7 to 5.6). The rate is highest at the edges of the acquisition range,
+at 1.2 in 1,000. A testbench run of 48 headers at the floor therefore expects 0.025
+header errors with offsets spread over the range, and 0.06 with all offsets at an
+edge. The figures come from the arithmetic of this specification run on 12-bit
+symbols with Gaussian noise, rounded and clipped as at the input.
+
+The rate follows from the variance of each estimate's phase at the centre of the
+field that it serves. The first estimate takes its frequency between two 13-symbol
+segments 13 symbols apart and its phase over 26 symbols, the second between two
+halves of about 45 symbols 45 apart and its phase over 90:
+
+.. code-block:: text
+
+   first:   var(f) = 1 / (13^3 Es/N0)       var(phase at 12.5) = 1 / (52 Es/N0)
+   second:  var(f) = 2 / (90 45^2 Es/N0)    var(phase at 45)   = 1 / (180 Es/N0)
+   at a field centred at c, from an estimate centred at e:
+            var(phase at c) = var(phase at e) + (c - e)^2 var(f)
+
+Frequencies are in radians per symbol and phases in radians. The 4-bit correlator
+symbols raise the first estimate's standard deviations by about 8%. A field of
+either biorthogonal code is decoded wrongly roughly when the phase error at its
+centre passes 67 degrees, where the phase ramp across the field lets another
+codeword overtake the sent one. Its error rate is then close to ``2 Q(67 / sigma_c)``, where ``sigma_c``
+is the rms phase error at its centre in degrees. This matches the simulated PLS code
+rates from 6 to 12 dB within 30%. The PLS code (centre 57.5) is decoded with the
+first estimate and sets the floor. The identifier (centre 153.5) is decoded with the
+second, and its rms phase error of 6.7 degrees at 10 dB puts its rate far below that
+of the PLS code. With the first estimate alone the error would be 58 degrees, and
+21% of identifiers would be wrong. Noise alone would cause negligible errors,
+because the union bound over the minimum distances of 32 symbols (PLS code) and 64
+symbols (identifier) lies below 10^-100 at the floor.
+
+The SOF is missed when the metric falls below the threshold. At 10 dB the metric at
+offsets close to a hypothesis, the weakest case, averages 5,530 with a standard
+deviation of 620, which is 3.1 deviations above the threshold of 3,600. On QPSK
+payload at 10 dB the metric forms a peak above the threshold at about 6 positions in
+1,000,000, which matters only while frame sync searches.
+
+Rates per header, each from 1,000,000 simulated headers with random valid PLS codes
+and identifiers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Es/N0 (dB)
+     - rms phase error at the PLS code, first estimate (degrees)
+     - rms phase error at the identifier, second estimate (degrees)
+     - SOF missed
+     - PLS code wrong
+     - identifier wrong
+     - header error rate
+   * - 6
+     - 29.5
+     - 10.7
+     - 2.9e-3
+     - 2.4e-2
+     - 0
+     - 2.7e-2
+   * - 7
+     - 26.2
+     - 9.6
+     - 1.1e-3
+     - 1.2e-2
+     - 0
+     - 1.3e-2
+   * - 8
+     - 23.6
+     - 8.5
+     - 4.0e-4
+     - 4.9e-3
+     - 0
+     - 5.2e-3
+   * - 9
+     - 21.0
+     - 7.6
+     - 1.2e-4
+     - 1.7e-3
+     - 0
+     - 1.8e-3
+   * - 10
+     - 19.0
+     - 6.7
+     - 2.0e-5
+     - 4.9e-4
+     - 0
+     - 5.1e-4
+   * - 11
+     - 17.1
+     - 6.0
+     - 3e-6
+     - 1.2e-4
+     - 0
+     - 1.3e-4
+   * - 12
+     - 15.5
+     - 5.3
+     - 1e-6
+     - 1.7e-5
+     - 0
+     - 1.8e-5
 
 Derotation and gain
 -------------------
@@ -324,7 +578,7 @@ Carrier state
 
 Each selected frame has a 24-bit phase accumulator ``ACC``, a 24-bit frequency
 ``F`` and a 12-bit unsigned gain ``G`` (1024 is unity). The symbol at frame index
-``m`` is derotated by ``ph = ACC(m)[23:8]``, where ``ACC(0) = PHI0`` and
+``m`` is derotated by ``ph = ACC(m)[23:8]``, where ``ACC(0) = PHI_hdr`` and
 ``ACC(m + 1) = ACC(m) + F`` with the ``F`` in force at ``m``. Note that lane 1's
 phase in a beat with both symbols kept is ``ACC + F``, so each lane advances by the
 kept symbols before it.
@@ -337,14 +591,22 @@ At the first symbol of a frame:
    * - slice context
      - ``F``
      - ``G``
-   * - valid (written since core reset)
+   * - valid (written since core reset), frequency flag set
      - stored frequency
      - stored gain
+   * - valid, frequency flag clear
+     - ``F_hdr``
+     - stored gain
    * - not valid
-     - ``F_acq``
+     - ``F_hdr``
      - ``GAIN_INIT``
 
-The phase always starts from ``PHI0``, because every frame has its own header.
+The phase always starts from ``PHI_hdr``, because every frame has its own header. The
+frequency flag of the context word is set when the frame locked at its header block
+and had ``S.re`` > 0 at its last block, which is the header block in a frame without
+pilot blocks. The last update of such a frame corrected a phase error of less than
+90 degrees, so its frequency is a better start than ``F_hdr`` even when that block
+missed the lock window. Any other frame gives its gain but not its frequency.
 
 Derotation of the symbol ``(I, Q)`` with ``(sin, cos)`` of ``ph``:
 
@@ -379,10 +641,132 @@ the added phase, apply from frame index ``e + 64``: ``ACC(e + 64)`` is the old
 64-symbol delay covers the loop arithmetic (at least 32 cycles). Every pilot block
 is followed by at least one slot, so every update lands inside its frame.
 
+With a delivered amplitude ``a`` and a small phase error ``theta`` (radians) at a
+block, ``S.im`` is about ``36 a theta``. One update then removes the fraction
+``kp = 36 a KP 2 pi / 2^30`` of the phase error, and the frequency step adds up to
+``ki = 36 a KF 1476 2 pi / 2^34`` of it over the 1,476 symbols to the next block.
+The error left at successive blocks follows the poles of
+``z^2 - (2 - kp - ki) z + (1 - kp)``. At the reset gains and ``a`` = ``TARGET``
+(1024):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gain
+     - reset value
+     - at ``a`` = 1024
+   * - ``KP``
+     - 3072
+     - ``kp`` = 0.66
+   * - ``KF``
+     - 64
+     - ``ki`` = 1.27
+   * - ``LOCK_SHIFT``
+     - 3
+     - lock window of 7.1 degrees
+
+The poles are a complex pair of radius 0.58, so the error shrinks by that factor
+from block to block. The loop is stable while ``kp`` < 2 and ``2 kp + ki`` < 4,
+which at the reset gains holds up to a delivered amplitude of 1.54 times ``TARGET``.
+A first visit at ``GAIN_INIT`` (unity) stays inside this limit for input amplitudes
+up to 1,576 LSB, and the gain loop then brings the amplitude towards ``TARGET``. If
+``TARGET`` is raised, ``KP`` and ``KF`` must be lowered in proportion. ``KP`` = 3072
+takes two thirds of the phase error per block (4636 would take all of it), which
+keeps long frames locked at their last pilot block down to 24 dB and still leaves
+that margin in amplitude.
+
 The frame's lock flag is cleared at its first symbol and takes ``lock_b`` at the end
 of every block. The relock time of a frame is ``e + 1`` for the first block that sets
-the lock flag. A restored slice relocks at its header block (218 symbols) when the
-header phase is within the lock window, and must relock within 1,440 symbols.
+the lock flag. A restored slice must relock within 1,440 symbols, and the first pilot
+block of any frame ends at index 1,693, so the slice meets the bound only by locking
+at its header block (relock time 218). The phase there is ``PHI_hdr`` carried forward
+by the frame's frequency from index 0.
+
+The relock bound holds at the reset configuration from 26 dB up. Frames without a
+pilot block or with two or more also end locked from 26 dB up. A frame with exactly
+one pilot block (``S`` = 20 to 32, 2,054 to 3,134 symbols) has only that block to
+correct the frequency that it starts from, and its phase error there is about 1,330
+times the start error in radians per symbol. ``F_hdr`` has an error of 5.6e-5 rad
+per symbol rms without noise and 1.7e-4 at 26 dB, so a one-pilot frame started from
+it ends unlocked on 7% of first visits without noise and on 56% at 26 dB. No Es/N0
+makes every one-pilot frame end locked. A one-pilot revisit after a frame with pilot
+blocks starts from a frequency that a pilot update has corrected, and from 36 dB up
+fewer than 2 in 10,000 of them end unlocked.
+
+The table covers slices at offsets across the acquisition range, with no warm-up
+visits. Each slice is visited four times, with frames of 1,298 (``S`` = 12, no pilot
+block), 2,054 (``S`` = 20), 3,134 (``S`` = 32) and 6,842 symbols (``S`` = 72, four
+pilot blocks), either of one length or alternating between two, after absences of
+up to 2^25 symbols (so ``T`` wraps). Half of the slices turn their phase by 180
+degrees at every revisit. Es/N0 is referred to the input as in the header decode
+floor.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Es/N0 (dB)
+     - revisits not locked by symbol 1,440 (of 18,000)
+     - ended unlocked, one-pilot revisit after a frame without pilots (of 1,800)
+     - ended unlocked, one-pilot revisit after a frame with pilots (of 6,600)
+     - ended unlocked, other revisits (of 9,600)
+     - ended unlocked, one-pilot first visits (of 3,600)
+     - ended unlocked, other first visits (of 2,400)
+   * - no noise
+     - 0
+     - 23
+     - 1
+     - 0
+     - 268
+     - 0
+   * - 48
+     - 0
+     - 25
+     - 0
+     - 0
+     - 275
+     - 0
+   * - 40
+     - 0
+     - 29
+     - 0
+     - 0
+     - 366
+     - 0
+   * - 36
+     - 0
+     - 62
+     - 1
+     - 0
+     - 687
+     - 0
+   * - 30
+     - 0
+     - 185
+     - 33
+     - 0
+     - 1,435
+     - 0
+   * - 26
+     - 0
+     - 320
+     - 236
+     - 0
+     - 2,010
+     - 0
+   * - 24
+     - 2
+     - 430
+     - 395
+     - 1
+     - 2,322
+     - 2
+   * - 22
+     - 10
+     - 582
+     - 553
+     - 3
+     - 2,563
+     - 7
 
 Context store
 ~~~~~~~~~~~~~
@@ -401,26 +785,42 @@ The context SRAM (256x64, single port) holds one word per slice:
    * - 23 to 12
      - gain ``G``
    * - 11
-     - lock flag at frame end
+     - frequency flag: the frame locked at its header block and had ``S.re`` > 0 at
+       its last block
    * - 10 to 0
      - age: 0 if the frame ended unlocked, else the stored age plus 1 (saturating at
-       2047) if the stored word was locked, else 1
+       2047), or 1 if the slice had no valid word
 
 ``ACC_end`` is the accumulator after the frame's last symbol and ``T_end`` the index
-that follows it. A word is written when the last symbol of a selected frame has left
-the loops. Writing sets the slice's valid bit, which core reset clears.
+that follows it. ``F`` is the frequency after the frame's last update. A word is
+written when the last symbol of a selected frame has left the loops. Writing sets
+the slice's valid bit, which core reset clears. The age counts the frames of the
+slice that ended locked in a row, because a stored age is 0 exactly when its frame
+ended unlocked.
 
 At the first symbol of a frame with a valid word, the stored phase is referred
-forward, ``P_rest = (phase << 8) + F * T_f`` (mod 2^24), and
-``PHI0[23:8] - P_rest[23:8]`` is reported as the restored phase error. Because ``T``
-wraps at 2^24 and ``F`` has 24 bits, this is exact for any absence.
+forward with the stored frequency ``F_s``, ``P_rest = (phase << 8) + F_s * T_f`` (mod
+2^24), and ``PHI_hdr[23:8] - P_rest[23:8]`` is reported as the restored phase error.
+``F_s`` is used whether or not the frequency flag is set. Because ``T`` wraps at 2^24
+and ``F`` has 24 bits, this is exact for any absence.
 
 The word used by a frame is the one written back by the last earlier frame of its
 slice that was derotated, whether or not the egress admitted it. A late frame is not
-derotated and writes nothing back. The SRAM is read at the select decision, which
-comes about 350 cycles before the previous frame's write-back, so the controller
-forwards every write-back to a waiting frame of the same slice. A read and a write
-in the same cycle are ordered write first, and the read follows one cycle later.
+derotated and writes nothing back. The SRAM is read at the select decision, and a
+write-back of the same slice that comes before the frame's first symbol replaces the
+read result. A read and a write in the same cycle are ordered write first, and the
+read follows one cycle later.
+
+The previous frame of the slice may still be in the loops at the select decision, or
+may have ended with its write-back still pending. This is always the case for a frame
+that directly follows one of its own slice. Such a frame takes ``F``, ``G``, the
+frequency flag and the age that the previous frame will write from that frame's loop
+state at its own first symbol. These are final by then, because the last update of a
+frame lands at least 26 symbols before its last symbol. The phase field is formed
+only at write-back, so the restored phase error of such a frame is computed after its
+first symbol, from the previous frame's ``ACC_end`` through that field, exactly as from
+a stored word. Like every restored phase error, it is reported in ``RELOCK`` at the
+end of the frame.
 
 Egress
 ------
@@ -620,9 +1020,10 @@ the rule of the configuration table, and hands each accepted position to
 ``tsa_header_collect`` as a candidate (``candidate_*``). The collector registers the
 candidate once more on arrival, because frame sync is placed away from it, and loads
 the operands of ``D`` into its multiplier registers as the candidate arrives. The collector streams pair sums and differences
-(``pair_*``) to ``tsa_slice_decoder``, with the frame's ``PHI0``, ``F_acq`` and
-position. The decoder returns the PLS code to frame sync (``pls_*``) 38 cycles after
-header symbol 89 is sampled, so the next position can be predicted.
+(``pair_*``) to ``tsa_slice_decoder``, with the frame's ``PHI_hdr``, ``F_hdr`` and
+position. The decoder returns the PLS code (``pls_*``) 31 cycles after header symbol
+89 is sampled, to frame sync, which predicts the next position from it, and to the
+collector, which forms the second estimate from it.
 
 Decision
 ~~~~~~~~
@@ -652,7 +1053,7 @@ Decision
      - mask bit set and shadow configuration loaded
    * - ``decision_phase``, ``decision_frequency``
      - 24, 24
-     - ``PHI0`` and ``F_acq``
+     - ``PHI_hdr`` and ``F_hdr``
 
 Derotated symbols
 ~~~~~~~~~~~~~~~~~
@@ -824,7 +1225,9 @@ core side of the APB block is fenced in the centre for that reason.
 Power grid
 ----------
 
-Static IR drop is at most 2.5% on each rail, measured on the sustained workload's
-activity at the typical corner, with the block fed from its TopMetal1 pins. The
-block's share of the chip's drop budget is that 2.5%; the chip's own grid above
-TopMetal1 takes the rest.
+The specification's limit of 2.5% static IR drop on each rail holds from the chip's
+supply to every cell, so the block's own drop and the chip grid's drop above
+TopMetal1 must add up to at most 2.5%. The block is allotted 0.5% on each rail,
+measured on the sustained workload's activity at the typical corner with the block
+fed from its TopMetal1 pins, and the chip's grid keeps 2.0%. Run r08 measured
+0.14% on VDD and 0.10% on VSS.
