@@ -235,7 +235,7 @@ in one ``clk`` cycle, so the fields of one read belong together.
    * - 0x014
      - ``LOOP_KP``
      - RW
-     - 2048
+     - 3072
      - [15:0] phase gain
    * - 0x018
      - ``LOOP_KF``
@@ -389,8 +389,8 @@ Outcomes where requests meet
    * - first frame delivered after ``rst_n`` rises
      - its SOF is sampled after the release and after the reload of the shadow
        configuration. It is delivered whole from its first symbol with its own
-       TUSER and TLAST, and it starts from ``F_acq`` and ``GAIN_INIT`` because the
-       reset clears every slice's context. FIFOs and descriptors start empty, and the
+       TUSER and TLAST, and it starts from its own header's ``PHI_hdr`` and ``F_hdr``
+       and from ``GAIN_INIT``, because the reset clears every slice's context. FIFOs and descriptors start empty, and the
        frame counters start from 0.
    * - first cycles after ``rst_n`` rises
      - beats sampled at the first two rising edges are ignored, the beat at the third

@@ -20,7 +20,7 @@ RESET_CONFIG = {
     "hyp_step": 0x0400,
     "miss_limit": 3,
     "max_slots": 0x48,
-    "kp": 2048,
+    "kp": 3072,
     "kf": 64,
     "ka": 900,
     "gain_init": 1024,
@@ -252,6 +252,7 @@ def header_estimates(s0r, s0i, s1r, s1i, step, theta_ref):
     fine = rnd(signed(angle(dr, di), 16) * 5041, 8)
     phase_sum = angle(s0r + s1r, s0i + s1i)
     frequency = ((step << 8) + fine) & MASK24
+    # 25 * fine + 1 needs 25 bits and is shifted before the wrap to 24 bits
     phase = ((((theta_ref + phase_sum) & MASK16) << 8) - ((25 * fine + 1) >> 1)) & MASK24
     return frequency, phase
 
@@ -265,9 +266,52 @@ def header_soft(i_in, q_in, phase, frequency):
     return sat(rnd((1 - 2 * SCRAMBLER) * soft, 8), 8)
 
 
+KNOWN_LENGTH = 90
+KNOWN_SPLIT = 46
+KNOWN_SIGNS = 1 - 2 * np.concatenate([SOF, SCRAMBLER[:KNOWN_LENGTH - SOF_LENGTH]])
+
+
+def known_values(i_in, q_in, phase, frequency):
+    m = np.arange(KNOWN_LENGTH, dtype=np.int64)
+    ph = ((phase + frequency * m) & MASK24) >> 8
+    hr, hi = rotate(np.asarray(i_in[:KNOWN_LENGTH], dtype=np.int64) >> 4,
+                    np.asarray(q_in[:KNOWN_LENGTH], dtype=np.int64) >> 4, coarse_index(ph))
+    x = np.where(m & 1, hi, hr)
+    y = np.where(m & 1, -hr, hi)
+    value = sat(rnd(KNOWN_SIGNS * x, 8), 8)
+    qvalue = sat(rnd(KNOWN_SIGNS * y, 8), 8)
+    error = ((ph + 2048) & 4095) - 2048
+    return value, qvalue, error
+
+
+def second_estimate(i_in, q_in, phase, frequency, code):
+    value, qvalue, error = known_values(i_in, q_in, phase, frequency)
+    code_signs = 1 - 2 * np.array([0] * SOF_LENGTH + field_bits(code, 5), dtype=np.int64)
+    value = code_signs * value
+    qvalue = code_signs * qvalue
+    halves = slice(0, KNOWN_SPLIT), slice(KNOWN_SPLIT, KNOWN_LENGTH)
+
+    # phase left by the first estimate at the centre of each half
+    centres = []
+    for part, mean in zip(halves, (1425, 1489)):
+        total = angle(int(np.sum(value[part])), int(np.sum(qvalue[part])))
+        centres.append((total - rnd(int(np.sum(error[part])) * mean, 16)) & MASK16)
+
+    difference = signed(centres[1] - centres[0], 16)
+    correction = rnd(difference * 1456, 8)
+    header_frequency = (frequency + correction) & MASK24
+    header_phase = (phase + (centres[0] << 8) + (difference << 7) - 45 * correction) & MASK24
+    return header_phase, header_frequency
+
+
 def decode_header(i_in, q_in, phase, frequency):
-    values = header_soft(i_in, q_in, phase, frequency)
-    return decode_field(values[:64], 5), decode_field(values[64:], 6)
+    """Header symbols by frame index from 0. Returns the PLS code, the slice identifier and PHI_hdr, F_hdr."""
+    code = decode_field(header_soft(i_in[SOF_LENGTH:HEADER_LENGTH], q_in[SOF_LENGTH:HEADER_LENGTH],
+                                    phase, frequency)[:64], 5)
+    header_phase, header_frequency = second_estimate(i_in, q_in, phase, frequency, code)
+    values = header_soft(i_in[SOF_LENGTH:HEADER_LENGTH], q_in[SOF_LENGTH:HEADER_LENGTH],
+                         header_phase, header_frequency)
+    return code, decode_field(values[64:], 6), header_phase, header_frequency
 
 
 # derotation and loops
@@ -303,6 +347,8 @@ def run_carrier(i_in, q_in, code, slice_id, phase, frequency, gain, config):
     accumulator = phase
     lock = False
     relock = None
+    header_lock = False
+    positive = False
     blocks = frame_blocks(code, slice_id)
     segment_start = 0
     for block_index in range(len(blocks) + 1):
@@ -322,11 +368,22 @@ def run_carrier(i_in, q_in, code, slice_id, phase, frequency, gain, config):
         lock = sum_re > 0 and (abs(sum_im) << config["lock_shift"]) <= sum_re
         if lock and relock is None:
             relock = start + PILOT_LENGTH
+        if block_index == 0:
+            header_lock = lock
+        positive = sum_re > 0
         accumulator = (accumulator + rnd(sum_im * config["kp"], 6)) & MASK24
         frequency = (frequency + rnd(sum_im * config["kf"], 10)) & MASK24
         gain = min(max(gain + rnd((PILOT_LENGTH * config["target"] - sum_re) * config["ka"], 16), 0), 4095)
     return zr, zi, {"accumulator": accumulator, "frequency": frequency, "gain": gain,
-                    "lock": lock, "relock": relock}
+                    "lock": lock, "relock": relock, "frequency_flag": header_lock and positive}
+
+
+def frame_start(word, header_phase, header_frequency, gain_init):
+    """ACC(0), F and G of a frame from its restored context word, or None for a slice without one."""
+    if word is None:
+        return header_phase, header_frequency, gain_init
+    frequency = word["frequency"] if word["frequency_flag"] else header_frequency
+    return header_phase, frequency, word["gain"]
 
 
 class ContextStore:
@@ -346,13 +403,13 @@ class ContextStore:
         previous = self.words.get(slice_id)
         if not record["lock"]:
             age = 0
-        elif previous is not None and previous["lock"]:
+        elif previous is not None:
             age = min(previous["age"] + 1, 2047)
         else:
             age = 1
         phase = ((record["accumulator"] - record["frequency"] * end_index) & MASK24) >> 8
-        self.words[slice_id] = {"frequency": record["frequency"], "phase": phase,
-                                "gain": record["gain"], "lock": record["lock"], "age": age}
+        self.words[slice_id] = {"frequency": record["frequency"], "phase": phase, "gain": record["gain"],
+                                "frequency_flag": record["frequency_flag"], "age": age}
         return self.words[slice_id]
 
 
@@ -613,8 +670,8 @@ class Receiver:
             frequency, phase = header_estimates(int(correlation["s0r"][p]), int(correlation["s0i"][p]),
                                                 int(correlation["s1r"][p]), int(correlation["s1i"][p]),
                                                 step, theta)
-            code, slice_id = decode_header(i_in[p + SOF_LENGTH:p + HEADER_LENGTH],
-                                           q_in[p + SOF_LENGTH:p + HEADER_LENGTH], phase, frequency)
+            code, slice_id, header_phase, header_frequency = decode_header(
+                i_in[p:p + HEADER_LENGTH], q_in[p:p + HEADER_LENGTH], phase, frequency)
             valid = code_valid(code, settings["max_slots"])
             limit_reached = False
             if state == LOCK:
@@ -622,7 +679,8 @@ class Receiver:
                 limit_reached = misses >= max(settings["miss_limit"], 1)
             header = dict(epoch=epoch, position=p, start_cycle=int(cycles[p]), c217=c217, state=state,
                           metric=int(metric[p]), hyp=int(correlation["hyp"][p]), code=code, slice=slice_id,
-                          valid=valid, phase=phase, frequency=frequency, limit=limit_reached,
+                          valid=valid, phase=phase, frequency=frequency, header_phase=header_phase,
+                          header_frequency=header_frequency, limit=limit_reached,
                           decision=decision, selected=False, late=False)
             self.headers.append(header)
 
@@ -686,13 +744,11 @@ def deliver(receiver):
             context = ContextStore()
         start = int(frame["cycles"][0])
         config = {field: receiver.shadow.value(field, start + 500, start + 530) for field in LOOP_FIELDS}
-        restored = context.restore(frame["slice"], frame["position"] & MASK24, frame["phase"])
-        if restored is None:
-            frequency, gain = frame["frequency"], config["gain_init"]
-        else:
-            frequency, gain = restored["frequency"], restored["gain"]
+        restored = context.restore(frame["slice"], frame["position"] & MASK24, frame["header_phase"])
+        phase, frequency, gain = frame_start(restored, frame["header_phase"], frame["header_frequency"],
+                                             config["gain_init"])
         zr, zi, record = run_carrier(frame["i"], frame["q"], frame["code"], frame["slice"],
-                                     frame["phase"], frequency, gain, config)
+                                     phase, frequency, gain, config)
         word = context.write_back(frame["slice"], record, (frame["position"] + frame["length"]) & MASK24)
         relock = None
         if restored is not None:
