@@ -11,6 +11,7 @@
     "rtl/tsa_hyp_rotator.sv",
     "rtl/tsa_correlator.sv",
     "rtl/tsa_frame_sync.sv",
+    "rtl/tsa_header_angle.sv",
     "rtl/tsa_header_collect.sv",
     "rtl/tsa_slice_decoder.sv",
     "rtl/tsa_replay.sv",

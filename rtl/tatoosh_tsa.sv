@@ -197,6 +197,8 @@ module tatoosh_tsa #(
     logic        pls_valid;
     logic [6:0]  pls_code;
     logic [12:0] pls_length;
+    logic [13:0] pls_magnitude;
+    logic        header_done;
     logic        candidate_valid;
     logic [23:0] candidate_index;
     logic [1:0]  candidate_hyp;
@@ -228,6 +230,7 @@ module tatoosh_tsa #(
         .pls_valid               (pls_valid),
         .pls_superframe          (pls_code[6]),
         .pls_length              (pls_length),
+        .header_done             (header_done),
         .active_sof_threshold    (active_sof_threshold),
         .active_hyp_step         (active_hyp_step),
         .active_max_slots        (active_max_slots),
@@ -272,6 +275,9 @@ module tatoosh_tsa #(
         .candidate_s1_re     (candidate_s1_re),
         .candidate_s1_im     (candidate_s1_im),
         .candidate_theta     (candidate_theta),
+        .pls_done            (pls_done),
+        .pls_code            (pls_code),
+        .pls_magnitude       (pls_magnitude),
         .pair_valid          (pair_valid),
         .pair_index          (pair_index),
         .pair_sum            (pair_sum),
@@ -310,6 +316,8 @@ module tatoosh_tsa #(
         .pls_valid               (pls_valid),
         .pls_code                (pls_code),
         .pls_length              (pls_length),
+        .pls_magnitude           (pls_magnitude),
+        .header_done             (header_done),
         .decision_valid          (decision_valid),
         .decision_index          (decision_index),
         .decision_length         (decision_length),

@@ -81,7 +81,7 @@ module tsa_apb_regs (
             0:       config_reset = 32'd3600;
             1:       config_reset = 32'h0000_0400;
             2:       config_reset = 32'h0000_4803;
-            3:       config_reset = 32'd2048;
+            3:       config_reset = 32'd3072;
             4:       config_reset = 32'd64;
             5:       config_reset = 32'd900;
             6, 7:    config_reset = 32'd1024;

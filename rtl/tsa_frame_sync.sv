@@ -22,6 +22,7 @@ module tsa_frame_sync (
     input  logic                   pls_valid,
     input  logic                   pls_superframe,
     input  logic [12:0]            pls_length,
+    input  logic                   header_done,
 
     output logic [20:0]            active_sof_threshold,
     output logic [15:0]            active_hyp_step,
@@ -51,7 +52,8 @@ module tsa_frame_sync (
     localparam logic [1:0] LIMIT = 2'd3;
 
     // after a header is accepted at p, positions p + 1 to p + 255 are passed
-    // over, so the header path holds one header at a time
+    // over, and in SEARCH no peak is taken before that header's decision, so
+    // the header path holds one header at a time
     localparam logic [7:0] HEADER_WINDOW = 8'd255;
 
     logic [1:0]  state;
@@ -60,6 +62,7 @@ module tsa_frame_sync (
     logic [23:0] predicted_index;
     logic [3:0]  misses;
     logic        header_pending;
+    logic        header_open;
     logic [1:0]  header_state;
     logic [3:0]  active_miss_limit;
     logic [7:0]  max_slots_in_force;
@@ -133,7 +136,7 @@ module tsa_frame_sync (
                     end else begin
                         next_state = SEARCH;
                     end
-                end else if (next_state == SEARCH && position_peak[j] && next_window == 8'd0) begin
+                end else if (next_state == SEARCH && position_peak[j] && next_window == 8'd0 && !header_open) begin
                     accept = 1'b1;
                     accept_record = 1'(j);
                     accept_state = SEARCH;
@@ -155,6 +158,7 @@ module tsa_frame_sync (
             predicted_index <= 24'd0;
             misses <= 4'd0;
             header_pending <= 1'b0;
+            header_open <= 1'b0;
             header_state <= SEARCH;
         end else begin
             state <= next_state;
@@ -169,6 +173,11 @@ module tsa_frame_sync (
                 header_state <= accept_limit ? LIMIT : accept_state;
             end else if (pls_done) begin
                 header_pending <= 1'b0;
+            end
+            if (accept) begin
+                header_open <= 1'b1;
+            end else if (header_done) begin
+                header_open <= 1'b0;
             end
         end
     end

@@ -19,6 +19,10 @@ module tsa_header_collect #(
     input  logic signed [7:0]  candidate_s1_im,
     input  logic [15:0]        candidate_theta,
 
+    input  logic               pls_done,
+    input  logic [6:0]         pls_code,
+    input  logic [13:0]        pls_magnitude,
+
     output logic               pair_valid,
     output logic [6:0]         pair_index,
     output logic signed [8:0]  pair_sum,
@@ -29,11 +33,16 @@ module tsa_header_collect #(
     output logic [23:0]        header_frequency
 );
 
-    // The beat holding symbol p + 26 reaches the tap exactly when the phase of
-    // symbol 26 is ready: the position record comes POSITION_LATENCY cycles
-    // after that beat is sampled, and the two candidate registers and the
-    // estimates take 18 more.
-    localparam int SYMBOL_DELAY = POSITION_LATENCY + 18;
+    // The beat holding symbol p + 26 reaches the first tap exactly when PH(26) is
+    // ready: the position record comes POSITION_LATENCY cycles after that beat is
+    // sampled, and the two candidate registers, D, the CORDICs and the start
+    // values take 11 more. An identifier symbol reaches the second tap 23 cycles
+    // later, when P(90) is ready after symbol 89 has passed the first tap: the PLS
+    // code takes 12 cycles, the H sums 2, the CORDICs 7, F_hdr 1 and P(90) 1.
+    localparam int FIRST_TAP = POSITION_LATENCY + 11;
+    localparam int SECOND_TAP = FIRST_TAP + 23;
+
+    localparam logic [25:0] SOF_PATTERN = 26'h18D2E82;
 
     // frame sync sits across the core, so the candidate is registered again here
     logic               candidate_valid_local;
@@ -66,29 +75,6 @@ module tsa_header_collect #(
             candidate_theta_local <= candidate_theta;
         end
     end
-
-    function automatic logic [15:0] step_angle(input logic [3:0] step);
-        case (step)
-            4'd0:    return 16'd8192;
-            4'd1:    return 16'd4836;
-            4'd2:    return 16'd2555;
-            4'd3:    return 16'd1297;
-            4'd4:    return 16'd651;
-            4'd5:    return 16'd326;
-            4'd6:    return 16'd163;
-            4'd7:    return 16'd81;
-            4'd8:    return 16'd41;
-            4'd9:    return 16'd20;
-            4'd10:   return 16'd10;
-            4'd11:   return 16'd5;
-            4'd12:   return 16'd3;
-            default: return 16'd1;
-        endcase
-    endfunction
-
-    function automatic logic [28:0] step_angle_scaled(input logic [3:0] step);
-        return 29'(step_angle(step)) * 29'd5041;
-    endfunction
 
     // radix-4 Booth row: the multiple of the multiplicand chosen by three
     // multiplier bits, complemented for a negative digit, sign bit inverted
@@ -133,42 +119,70 @@ module tsa_header_collect #(
         endcase
     endfunction
 
+    // radix-4 Booth rows of both products go into one adder tree; each row has
+    // its sign bit inverted, and one constant makes up the eight sign extensions
+    localparam logic [16:0] SIGN_CORRECTION = 17'(-2 * (512 + 2048 + 8192 + 32768));
+
+    // I * CR + Q * CI + offset for data {Q, I} and coefficients {CR, CI}
+    function automatic logic signed [16:0] rotate_product(input logic [15:0] data, input logic [15:0] coefficient,
+                                                          input logic signed [16:0] offset);
+        logic signed [16:0] result;
+        logic [8:0]         digits_b;
+        logic [8:0]         digits_d;
+        digits_b = {coefficient[15:8], 1'b0};
+        digits_d = {coefficient[7:0], 1'b0};
+        result = offset + SIGN_CORRECTION;
+        for (int k = 0; k < 4; k++) begin
+            result = result + booth_row(data[7:0], digits_b[2 * k +: 3], k)
+                   + booth_row(data[15:8], digits_d[2 * k +: 3], k)
+                   + booth_carry(digits_b[2 * k +: 3], k) + booth_carry(digits_d[2 * k +: 3], k);
+        end
+        return result;
+    endfunction
+
     // reduced symbols delayed by a fixed number of cycles, holes included
-    logic [31:0] delay_data [SYMBOL_DELAY];
-    logic [1:0]  delay_keep [SYMBOL_DELAY];
+    logic [31:0] delay_data [SECOND_TAP];
+    logic [1:0]  delay_keep [SECOND_TAP];
 
     always_ff @(posedge clk) begin
         delay_data[0] <= {header_data[47:40], header_data[35:28], header_data[23:16], header_data[11:4]};
-        for (int k = 1; k < SYMBOL_DELAY; k++) begin
+        for (int k = 1; k < SECOND_TAP; k++) begin
             delay_data[k] <= delay_data[k - 1];
         end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int k = 0; k < SYMBOL_DELAY; k++) begin
+            for (int k = 0; k < SECOND_TAP; k++) begin
                 delay_keep[k] <= 2'b00;
             end
         end else begin
             delay_keep[0] <= header_keep;
-            for (int k = 1; k < SYMBOL_DELAY; k++) begin
+            for (int k = 1; k < SECOND_TAP; k++) begin
                 delay_keep[k] <= delay_keep[k - 1];
             end
         end
     end
 
-    logic [31:0] tap_data;
-    logic [1:0]  tap_keep;
-    logic [8:0]  tap_index;
+    logic [31:0] first_data;
+    logic [1:0]  first_keep;
+    logic [8:0]  first_index;
+    logic [31:0] second_data;
+    logic [1:0]  second_keep;
+    logic [8:0]  second_index;
 
-    assign tap_data = delay_data[SYMBOL_DELAY - 1];
-    assign tap_keep = delay_keep[SYMBOL_DELAY - 1];
+    assign first_data = delay_data[FIRST_TAP - 1];
+    assign first_keep = delay_keep[FIRST_TAP - 1];
+    assign second_data = delay_data[SECOND_TAP - 1];
+    assign second_keep = delay_keep[SECOND_TAP - 1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tap_index <= 9'd0;
+            first_index <= 9'd0;
+            second_index <= 9'd0;
         end else begin
-            tap_index <= tap_index + 9'(tap_keep[0]) + 9'(tap_keep[1]);
+            first_index <= first_index + 9'(first_keep[0]) + 9'(first_keep[1]);
+            second_index <= second_index + 9'(second_keep[0]) + 9'(second_keep[1]);
         end
     end
 
@@ -196,8 +210,8 @@ module tsa_header_collect #(
         end
     end
 
-    // estimate sequence after the candidate cycle: steps 0 to 13 run both
-    // CORDICs, step 14 starts the soft values and step 15 gives PHI0
+    // first estimate after the candidate cycle: cycles 0 to 6 run both CORDICs,
+    // cycle 7 gives F_acq and PH(26), cycle 8 gives PH(0)
     logic       setup_active;
     logic [3:0] setup_step;
 
@@ -209,18 +223,42 @@ module tsa_header_collect #(
             setup_active <= 1'b1;
             setup_step <= 4'd0;
         end else if (setup_active) begin
-            setup_active <= setup_step != 4'd15;
+            setup_active <= setup_step != 4'd8;
             setup_step <= setup_step + 4'd1;
         end
     end
 
-    logic cordic_running;
     logic stream_start;
     logic phase_done;
 
-    assign cordic_running = setup_active & (setup_step <= 4'd13);
-    assign stream_start = setup_active & (setup_step == 4'd14);
-    assign phase_done = setup_active & (setup_step == 4'd15);
+    assign stream_start = setup_active & (setup_step == 4'd7);
+    assign phase_done = setup_active & (setup_step == 4'd8);
+
+    // second estimate after the PLS code: step 0 forms H1 and H2, steps 1 to 7
+    // run both CORDICs, step 8 gives F_hdr and step 9 gives P(90) and PHI_hdr
+    logic       estimate_active;
+    logic [3:0] estimate_step;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            estimate_active <= 1'b0;
+            estimate_step <= 4'd0;
+        end else if (pls_done) begin
+            estimate_active <= 1'b1;
+            estimate_step <= 4'd0;
+        end else if (estimate_active) begin
+            estimate_active <= estimate_step != 4'd9;
+            estimate_step <= estimate_step + 4'd1;
+        end
+    end
+
+    logic estimate_load;
+    logic estimate_frequency;
+    logic identifier_start;
+
+    assign estimate_load = estimate_active & (estimate_step == 4'd0);
+    assign estimate_frequency = estimate_active & (estimate_step == 4'd8);
+    assign identifier_start = estimate_active & (estimate_step == 4'd9);
 
     // hypothesis frequency and the phase terms that do not wait for the angles
     logic signed [3:0] hyp_factor;
@@ -249,40 +287,63 @@ module tsa_header_collect #(
     end
 
     // S1: phases, scrambler and coarse coefficients of the symbols at the tap
+    // of the running field, the PLS code at the first and the identifier at the second
     logic        stream_active;
+    logic        stream_identifier;
     logic [8:0]  stream_base;
     logic [23:0] stream_phase;
     logic [14:0] scrambler;
+    logic [31:0] tap_data;
+    logic [1:0]  tap_keep;
+    logic [8:0]  tap_index;
+    logic [8:0]  field_first;
+    logic [8:0]  field_last;
     logic [8:0]  offset0;
     logic [8:0]  offset1;
     logic        active0;
     logic        active1;
-    logic [3:0]  phase1;
+    logic        stream_end;
+    logic [15:0] phase1;
     logic        scramble0;
     logic        scramble1;
     logic [3:0]  coarse0;
     logic [3:0]  coarse1;
+    logic [3:0]  quadrature0;
+    logic [3:0]  quadrature1;
 
+    assign tap_data = stream_identifier ? second_data : first_data;
+    assign tap_keep = stream_identifier ? second_keep : first_keep;
+    assign tap_index = stream_identifier ? second_index : first_index;
+    assign field_first = stream_identifier ? 9'd90 : 9'd26;
+    assign field_last = stream_identifier ? 9'd217 : 9'd89;
     assign offset0 = tap_index - stream_base;
     assign offset1 = offset0 + 9'(tap_keep[0]);
-    assign active0 = stream_active & tap_keep[0] & (offset0 >= 9'd26) & (offset0 <= 9'd217);
-    assign active1 = stream_active & tap_keep[1] & (offset1 >= 9'd26) & (offset1 <= 9'd217);
-    assign phase1 = active0 ? 4'((stream_phase + header_frequency) >> 20) : stream_phase[23:20];
+    assign active0 = stream_active & tap_keep[0] & (offset0 >= field_first) & (offset0 <= field_last);
+    assign active1 = stream_active & tap_keep[1] & (offset1 >= field_first) & (offset1 <= field_last);
+    assign stream_end = (active0 & (offset0 == field_last)) | (active1 & (offset1 == field_last));
+    assign phase1 = 16'((active0 ? stream_phase + header_frequency : stream_phase) >> 8);
     assign scramble0 = scrambler[14] ^ scrambler[13];
     assign scramble1 = active0 ? scrambler[13] ^ scrambler[12] : scramble0;
 
     // odd symbols take the imaginary part (a quarter turn) and a scrambler
-    // bit negates (a half turn), both folded into the coarse index
+    // bit negates (a half turn), both folded into the coarse index; the
+    // quadrature value is one more quarter turn
     assign coarse0 = {stream_phase[23:22] + {scramble0, offset0[0]}, stream_phase[21:20]};
-    assign coarse1 = {phase1[3:2] + {scramble1, offset1[0]}, phase1[1:0]};
+    assign coarse1 = {phase1[15:14] + {scramble1, offset1[0]}, phase1[13:12]};
+    assign quadrature0 = {coarse0[3:2] + 2'd1, coarse0[1:0]};
+    assign quadrature1 = {coarse1[3:2] + 2'd1, coarse1[1:0]};
 
     // In the candidate cycle the same registers hold the operands of D, loaded as
     // the candidate arrives, so that no select lies between them and the multipliers.
     // The rotation result of that cycle is dropped.
     logic [15:0]        rotate_data [2];
     logic [15:0]        rotate_coefficient [2];
+    logic [15:0]        rotate_quadrature [2];
     logic signed [16:0] rotate_offset [2];
     logic [1:0]         rotate_active;
+    logic signed [11:0] rotate_error [2];
+    logic [1:0]         rotate_half;
+    logic               rotate_code;
 
     always_ff @(posedge clk) begin
         if (candidate_valid) begin
@@ -300,6 +361,13 @@ module tsa_header_collect #(
             rotate_offset[0] <= 17'sd128;
             rotate_offset[1] <= 17'sd128;
         end
+        rotate_quadrature[0] <= coarse_table(quadrature0);
+        rotate_quadrature[1] <= coarse_table(quadrature1);
+        // err = ((ph + 2048) mod 4096) - 2048, and the stream phase carries the 2048
+        rotate_error[0] <= {~stream_phase[19], stream_phase[18:8]};
+        rotate_error[1] <= {~phase1[11], phase1[10:0]};
+        rotate_half <= {offset1 >= 9'd46, offset0 >= 9'd46};
+        rotate_code <= ~stream_identifier;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -310,52 +378,24 @@ module tsa_header_collect #(
         end
     end
 
-    // S2: I * CR + Q * CI + 128 per lane; in the candidate cycle the same
-    // multipliers give D = S1 * conj(S0), with S1.re * -S0.im written as
-    // S1.re * ~S0.im + S1.re to keep an adder out of the operand path
-    logic signed [7:0]  multiply_a [2];
-    logic signed [7:0]  multiply_b [2];
-    logic signed [7:0]  multiply_c [2];
-    logic signed [7:0]  multiply_d [2];
-    logic signed [16:0] multiply_e [2];
+    // S2: I * CR + Q * CI + 128 per lane and its quadrature; in the candidate
+    // cycle the same multipliers give D = S1 * conj(S0), with S1.re * -S0.im
+    // written as S1.re * ~S0.im + S1.re to keep an adder out of the operand path
+    logic signed [16:0] multiply_result [2];
     logic signed [16:0] product_sum [2];
+    logic signed [16:0] quadrature_sum [2];
     logic [1:0]         product_active;
 
     always_comb begin
         for (int l = 0; l < 2; l++) begin
-            multiply_a[l] = rotate_data[l][7:0];
-            multiply_b[l] = rotate_coefficient[l][15:8];
-            multiply_c[l] = rotate_data[l][15:8];
-            multiply_d[l] = rotate_coefficient[l][7:0];
-            multiply_e[l] = rotate_offset[l];
-        end
-    end
-
-    // radix-4 Booth rows of both products go into one adder tree; each row has
-    // its sign bit inverted, and one constant makes up the eight sign extensions
-    localparam logic [16:0] SIGN_CORRECTION = 17'(-2 * (512 + 2048 + 8192 + 32768));
-
-    logic signed [16:0] multiply_result [2];
-    logic [8:0]         digits_b [2];
-    logic [8:0]         digits_d [2];
-
-    always_comb begin
-        for (int l = 0; l < 2; l++) begin
-            digits_b[l] = {multiply_b[l], 1'b0};
-            digits_d[l] = {multiply_d[l], 1'b0};
-            multiply_result[l] = multiply_e[l] + SIGN_CORRECTION;
-            for (int k = 0; k < 4; k++) begin
-                multiply_result[l] = multiply_result[l] + booth_row(multiply_a[l], digits_b[l][2 * k +: 3], k)
-                                   + booth_row(multiply_c[l], digits_d[l][2 * k +: 3], k)
-                                   + booth_carry(digits_b[l][2 * k +: 3], k)
-                                   + booth_carry(digits_d[l][2 * k +: 3], k);
-            end
+            multiply_result[l] = rotate_product(rotate_data[l], rotate_coefficient[l], rotate_offset[l]);
         end
     end
 
     always_ff @(posedge clk) begin
         for (int l = 0; l < 2; l++) begin
             product_sum[l] <= multiply_result[l];
+            quadrature_sum[l] <= rotate_product(rotate_data[l], rotate_quadrature[l], 17'sd128);
         end
     end
 
@@ -367,223 +407,186 @@ module tsa_header_collect #(
         end
     end
 
-    // angle(D): the start negation is not applied, the CORDIC runs on -x and
-    // -y instead, so each step turns up at y <= 0 and its shifts round up
-    // (a floor shift plus a carry when the bits shifted out are not all zero)
-    logic signed [16:0] difference_x;
-    logic signed [16:0] difference_y;
-    logic signed [16:0] shifted_x;
-    logic signed [16:0] shifted_y;
-    logic [16:0]        low_mask;
-    logic               sticky_x;
-    logic               sticky_y;
-    logic               turn_up;
-    logic               turn_down;
-    logic               carry_x;
-    logic               carry_y;
-    logic               angle_negative;
+    // SOF symbols, held from the first tap until PH(0) is known, then rotated
+    // one a cycle on their own multipliers
+    logic [15:0]        sof_symbol [26];
+    logic               sof_active;
+    logic [4:0]         sof_count;
+    logic               fill0;
+    logic               fill1;
+    logic               code_stream;
+    logic [23:0]        sof_phase;
+    logic               sof_bit;
+    logic [3:0]         sof_coarse;
+    logic [3:0]         sof_quadrature;
 
-    always_comb begin
-        turn_up = angle_negative ? difference_y[16] | (difference_y == 17'sd0) : ~difference_y[16];
-        turn_down = ~turn_up;
-        shifted_x = difference_x >>> setup_step;
-        shifted_y = difference_y >>> setup_step;
-        low_mask = ~(17'h1FFFF << setup_step);
-        sticky_x = |(difference_x & low_mask);
-        sticky_y = |(difference_y & low_mask);
-        carry_x = angle_negative ? (turn_up ? sticky_y : ~sticky_y) : turn_down;
-        carry_y = angle_negative ? (turn_up ? ~sticky_x : sticky_x) : turn_up;
-    end
+    // the beat of symbol 26 still brings symbol 25 when it holds 26 in lane 1
+    assign code_stream = stream_active & ~stream_identifier;
+    assign fill0 = first_keep[0] & ~sof_active & ~(code_stream & (offset0 >= 9'd26));
+    assign fill1 = first_keep[1] & ~sof_active & ~(code_stream & (offset1 >= 9'd26));
 
     always_ff @(posedge clk) begin
-        if (candidate_valid_local) begin
-            difference_x <= multiply_result[0];
-            difference_y <= multiply_result[1];
-            angle_negative <= multiply_result[0][16];
-        end else if (cordic_running) begin
-            difference_x <= difference_x + (shifted_y ^ {17{turn_down}}) + 17'(carry_x);
-            difference_y <= difference_y + (shifted_x ^ {17{turn_up}}) + 17'(carry_y);
+        if (sof_active) begin
+            for (int k = 0; k < 25; k++) begin
+                sof_symbol[k] <= sof_symbol[k + 1];
+            end
+        end else if (fill0 && fill1) begin
+            for (int k = 0; k < 24; k++) begin
+                sof_symbol[k] <= sof_symbol[k + 2];
+            end
+            sof_symbol[24] <= first_data[15:0];
+            sof_symbol[25] <= first_data[31:16];
+        end else if (fill0 || fill1) begin
+            for (int k = 0; k < 25; k++) begin
+                sof_symbol[k] <= sof_symbol[k + 1];
+            end
+            sof_symbol[25] <= fill0 ? first_data[15:0] : first_data[31:16];
         end
     end
-
-    // angle(S0 + S1): negated in the candidate cycle, then plain steps
-    logic signed [8:0]  sum_re;
-    logic signed [8:0]  sum_im;
-    logic signed [10:0] sum_x;
-    logic signed [10:0] sum_y;
-    logic signed [10:0] sum_shifted_x;
-    logic signed [10:0] sum_shifted_y;
-    logic               sum_turn_up;
-    logic               sum_turn_down;
-
-    assign sum_re = 9'(candidate_s0_re_local) + 9'(candidate_s1_re_local);
-    assign sum_im = 9'(candidate_s0_im_local) + 9'(candidate_s1_im_local);
-    assign sum_turn_up = ~sum_y[10];
-    assign sum_turn_down = sum_y[10];
-    assign sum_shifted_x = sum_x >>> setup_step;
-    assign sum_shifted_y = sum_y >>> setup_step;
-
-    always_ff @(posedge clk) begin
-        if (candidate_valid_local) begin
-            sum_x <= sum_re[8] ? -11'(sum_re) : 11'(sum_re);
-            sum_y <= sum_re[8] ? -11'(sum_im) : 11'(sum_im);
-        end else if (cordic_running) begin
-            sum_x <= sum_x + (sum_shifted_y ^ {11{sum_turn_down}}) + 11'(sum_turn_down);
-            sum_y <= sum_y + (sum_shifted_x ^ {11{sum_turn_up}}) + 11'(sum_turn_up);
-        end
-    end
-
-    // angle(D) is kept as its start negation and a signed sum of steps, with
-    // 5041 * angle + 128 alongside it, so that f24 needs no multiplier and its
-    // modulo-2^16 wrap is a constant taken off in the last step
-    logic [3:0]  next_step;
-    logic [15:0] angle_step;
-    logic [28:0] angle_step_scaled;
-
-    // step angles looked up one cycle ahead
-    assign next_step = candidate_valid_local ? 4'd0 : setup_step + 4'd1;
-
-    always_ff @(posedge clk) begin
-        if (candidate_valid_local || cordic_running) begin
-            angle_step <= step_angle(next_step);
-            angle_step_scaled <= step_angle_scaled(next_step);
-        end
-    end
-
-    logic signed [15:0] angle_sum;
-    logic signed [28:0] angle_scaled;
-    logic [15:0]        angle_base;
-    logic               wrap_up;
-    logic               wrap_down;
-    logic signed [28:0] scaled_up;
-    logic signed [28:0] scaled_down;
-    logic signed [20:0] fine_frequency;
-    logic               last_step;
-
-    // both outcomes of the scaled sum are formed from registers and the turn
-    // picks one, which keeps the late turn decision off the 29-bit carry chain
-    always_comb begin
-        last_step = setup_step == 4'd13;
-        wrap_up = angle_negative & (angle_sum >= -16'sd1);
-        wrap_down = angle_negative & (angle_sum >= 16'sd1);
-        // the wrap, 5041 * 65536, is taken off modulo 2^29
-        if (last_step) begin
-            scaled_up = angle_scaled + (wrap_up ? 29'(5041 - 5041 * 65536) : 29'(5041));
-            scaled_down = angle_scaled + (wrap_down ? 29'(-5041 - 5041 * 65536) : 29'(-5041));
-        end else begin
-            scaled_up = angle_scaled + $signed(angle_step_scaled);
-            scaled_down = angle_scaled - $signed(angle_step_scaled);
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (candidate_valid_local) begin
-            angle_base <= sum_re[8] ? 16'h8000 : 16'h0000;
-        end else if (cordic_running) begin
-            angle_base <= angle_base + (angle_step ^ {16{sum_turn_down}}) + 16'(sum_turn_down)
-                        + (setup_step == 4'd1 ? phase_base : 16'd0);
-        end
-        if (cordic_running && setup_step == 4'd0) begin
-            // 5041 * (32768 n +- 8192) + 128
-            angle_sum <= turn_up ? 16'sd8192 : -16'sd8192;
-            angle_scaled <= turn_up ? (angle_negative ? 29'sd206479488 : 29'sd41296000)
-                                    : (angle_negative ? 29'sd123887744 : -29'sd41295744);
-        end else if (cordic_running) begin
-            angle_sum <= angle_sum + $signed(angle_step ^ {16{turn_down}}) + 16'(turn_down);
-            angle_scaled <= turn_up ? scaled_up : scaled_down;
-        end
-        if (cordic_running && last_step) begin
-            fine_frequency <= 21'((turn_up ? scaled_up : scaled_down) >>> 8);
-        end
-    end
-
-    // phase of symbol 26 plus the coarse rounding offset 2^19:
-    // ((phase_base + aS) << 8) + 26 * f24 - ((25 * f24 + 1) >> 1) = ((base << 9) + 27 * f24) >> 1
-    logic signed [24:0] start_phase;
-    logic [23:0]        start_frequency;
-
-    assign start_phase = {angle_base, 9'd0} + (25'(fine_frequency) <<< 5) - (25'(fine_frequency) <<< 2)
-                       - 25'(fine_frequency);
-    assign start_frequency = {hyp_step, 8'd0} + 24'(fine_frequency);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            header_frequency <= 24'd0;
-            header_phase <= 24'd0;
-        end else begin
-            if (stream_start) begin
-                header_frequency <= start_frequency;
-            end
-            // PHI0 = PH(26) - 26 * F_acq - 2^19
-            if (phase_done) begin
-                header_phase <= stream_phase - (header_frequency << 4) - (header_frequency << 3)
-                              - (header_frequency << 1) - 24'h080000;
-            end
+            sof_active <= 1'b0;
+            sof_count <= 5'd0;
+        end else if (phase_done) begin
+            sof_active <= 1'b1;
+            sof_count <= 5'd0;
+        end else if (sof_active) begin
+            sof_active <= sof_count != 5'd25;
+            sof_count <= sof_count + 5'd1;
         end
     end
 
-    // soft value stream state
-    logic [1:0] advance;
+    assign sof_bit = SOF_PATTERN[5'd25 - sof_count];
+    assign sof_coarse = {sof_phase[23:22] + {sof_bit, sof_count[0]}, sof_phase[21:20]};
+    assign sof_quadrature = {sof_coarse[3:2] + 2'd1, sof_coarse[1:0]};
 
-    assign advance = 2'(active0) + 2'(active1);
+    logic [15:0]        sof_data;
+    logic [15:0]        sof_coefficient;
+    logic [15:0]        sof_quadrature_coefficient;
+    logic signed [11:0] sof_error;
+    logic               sof_stage_valid;
+    logic signed [16:0] sof_product [2];
+    logic               sof_product_valid;
+    logic signed [12:0] sof_sum_re;
+    logic signed [12:0] sof_sum_im;
+
+    always_ff @(posedge clk) begin
+        sof_data <= sof_symbol[0];
+        sof_coefficient <= coarse_table(sof_coarse);
+        sof_quadrature_coefficient <= coarse_table(sof_quadrature);
+        sof_error <= {~sof_phase[19], sof_phase[18:8]};
+        sof_product[0] <= rotate_product(sof_data, sof_coefficient, 17'sd128);
+        sof_product[1] <= rotate_product(sof_data, sof_quadrature_coefficient, 17'sd128);
+        if (stream_start) begin
+            sof_sum_re <= 13'sd0;
+            sof_sum_im <= 13'sd0;
+        end else if (sof_product_valid) begin
+            sof_sum_re <= sof_sum_re + 13'($signed(sof_product[0][15:8]));
+            sof_sum_im <= sof_sum_im + 13'($signed(sof_product[1][15:8]));
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            stream_active <= 1'b0;
-            stream_base <= 9'd0;
-        end else if (stream_start) begin
-            stream_active <= 1'b1;
-            stream_base <= header_position[8:0];
-        end else if ((active0 && offset0 == 9'd217) || (active1 && offset1 == 9'd217)) begin
-            stream_active <= 1'b0;
+            sof_stage_valid <= 1'b0;
+            sof_product_valid <= 1'b0;
+        end else begin
+            sof_stage_valid <= sof_active;
+            sof_product_valid <= sof_stage_valid;
         end
     end
+
+    // err sums over the halves m = 0 to 45 and 46 to 89
+    logic               error_first_use0;
+    logic               error_first_use1;
+    logic               error_second_use0;
+    logic               error_second_use1;
+    logic signed [17:0] error_first;
+    logic signed [17:0] error_second;
+
+    assign error_first_use0 = rotate_active[0] & rotate_code & ~rotate_half[0] & ~candidate_valid_local;
+    assign error_first_use1 = rotate_active[1] & rotate_code & ~rotate_half[1] & ~candidate_valid_local;
+    assign error_second_use0 = rotate_active[0] & rotate_code & rotate_half[0] & ~candidate_valid_local;
+    assign error_second_use1 = rotate_active[1] & rotate_code & rotate_half[1] & ~candidate_valid_local;
 
     always_ff @(posedge clk) begin
         if (stream_start) begin
-            stream_phase <= start_phase[24:1];
-            scrambler <= 15'h4A3D;
+            error_first <= 18'sd0;
+            error_second <= 18'sd0;
         end else begin
-            case (advance)
-                2'd1:    stream_phase <= stream_phase + header_frequency;
-                2'd2:    stream_phase <= stream_phase + (header_frequency << 1);
-                default: stream_phase <= stream_phase;
-            endcase
-            case (advance)
-                2'd1:    scrambler <= {scrambler[13:0], scramble0};
-                2'd2:    scrambler <= {scrambler[12:0], scramble0, scrambler[13] ^ scrambler[12]};
-                default: scrambler <= scrambler;
-            endcase
+            error_first <= error_first + (error_first_use0 ? 18'(rotate_error[0]) : 18'sd0)
+                         + (error_first_use1 ? 18'(rotate_error[1]) : 18'sd0)
+                         + (sof_stage_valid ? 18'(sof_error) : 18'sd0);
+            error_second <= error_second + (error_second_use0 ? 18'(rotate_error[0]) : 18'sd0)
+                          + (error_second_use1 ? 18'(rotate_error[1]) : 18'sd0);
         end
     end
 
-    // S3: rounded soft values paired as sum and difference in header order
+    // mean err of each half, rnd(E1 * 1425, 16) and rnd(E2 * 1489, 16), and 1456 times
+    // their difference, which F_hdr takes off the scaled angles; they settle long
+    // before the PLS code is decoded
+    logic signed [29:0] mean_first_product;
+    logic signed [29:0] mean_second_product;
+    logic signed [11:0] mean_first;
+    logic signed [11:0] mean_second;
+    logic signed [12:0] mean_difference;
+    logic signed [23:0] mean_difference_scaled;
+
+    assign mean_first_product = (30'(error_first) <<< 10) + (30'(error_first) <<< 8) + (30'(error_first) <<< 7)
+                              + (30'(error_first) <<< 4) + 30'(error_first) + 30'sd32768;
+    assign mean_second_product = (30'(error_second) <<< 10) + (30'(error_second) <<< 8) + (30'(error_second) <<< 7)
+                               + (30'(error_second) <<< 6) + (30'(error_second) <<< 4) + 30'(error_second)
+                               + 30'sd32768;
+
+    always_ff @(posedge clk) begin
+        mean_first <= 12'(mean_first_product >>> 16);
+        mean_second <= 12'(mean_second_product >>> 16);
+        mean_difference <= 13'(mean_second) - 13'(mean_first);
+        mean_difference_scaled <= (24'(mean_difference) <<< 10) + (24'(mean_difference) <<< 8)
+                                + (24'(mean_difference) <<< 7) + (24'(mean_difference) <<< 5)
+                                + (24'(mean_difference) <<< 4);
+    end
+
+    // S3: rounded soft values and their quadrature paired as sum and difference in header order
     logic signed [7:0] soft0;
     logic signed [7:0] soft1;
+    logic signed [7:0] quadrature_soft0;
+    logic signed [7:0] quadrature_soft1;
     logic              pending;
     logic signed [7:0] pending_value;
+    logic signed [7:0] pending_quadrature;
     logic              pair_ready;
     logic signed [7:0] pair_first;
     logic signed [7:0] pair_second;
+    logic signed [7:0] quadrature_first;
+    logic signed [7:0] quadrature_second;
 
     assign soft0 = product_sum[0][15:8];
     assign soft1 = product_sum[1][15:8];
+    assign quadrature_soft0 = quadrature_sum[0][15:8];
+    assign quadrature_soft1 = quadrature_sum[1][15:8];
 
     always_comb begin
         pair_ready = 1'b0;
         pair_first = pending_value;
         pair_second = soft0;
+        quadrature_first = pending_quadrature;
+        quadrature_second = quadrature_soft0;
         if (product_active == 2'b11) begin
             pair_ready = 1'b1;
             if (!pending) begin
                 pair_first = soft0;
                 pair_second = soft1;
+                quadrature_first = quadrature_soft0;
+                quadrature_second = quadrature_soft1;
             end
         end else if (product_active == 2'b01) begin
             pair_ready = pending;
         end else if (product_active == 2'b10) begin
             pair_ready = pending;
             pair_second = soft1;
+            quadrature_second = quadrature_soft1;
         end
     end
 
@@ -609,14 +612,297 @@ module tsa_header_collect #(
         end
     end
 
+    logic signed [8:0] quadrature_pair_sum;
+    logic signed [8:0] quadrature_pair_difference;
+
     always_ff @(posedge clk) begin
         if (product_active[1]) begin
             pending_value <= soft1;
+            pending_quadrature <= quadrature_soft1;
         end else if (product_active[0]) begin
             pending_value <= soft0;
+            pending_quadrature <= quadrature_soft0;
         end
         pair_sum <= 9'(pair_first) + 9'(pair_second);
         pair_difference <= 9'(pair_first) - 9'(pair_second);
+        quadrature_pair_sum <= 9'(quadrature_first) + 9'(quadrature_second);
+        quadrature_pair_difference <= 9'(quadrature_first) - 9'(quadrature_second);
+    end
+
+    // S4: the PLS pairs that the second estimate needs once the code is known,
+    // the quadrature of all 32 and the soft values of the first 10 (m = 26 to 45)
+    logic signed [8:0] code_sum [10];
+    logic signed [8:0] code_difference [10];
+    logic signed [8:0] code_quadrature_sum [32];
+    logic signed [8:0] code_quadrature_difference [32];
+
+    always_ff @(posedge clk) begin
+        if (pair_valid && pair_index < 7'd10) begin
+            for (int i = 0; i < 9; i++) begin
+                code_sum[i] <= code_sum[i + 1];
+                code_difference[i] <= code_difference[i + 1];
+            end
+            code_sum[9] <= pair_sum;
+            code_difference[9] <= pair_difference;
+        end
+        if (pair_valid && pair_index < 7'd32) begin
+            for (int i = 0; i < 31; i++) begin
+                code_quadrature_sum[i] <= code_quadrature_sum[i + 1];
+                code_quadrature_difference[i] <= code_quadrature_difference[i + 1];
+            end
+            code_quadrature_sum[31] <= quadrature_pair_sum;
+            code_quadrature_difference[31] <= quadrature_pair_difference;
+        end
+    end
+
+    // H over the decoded PLS code: k[m] is the sign of code pair i = (m - 26) / 2, with
+    // the pair difference for q = 1; the real part of H2 is |W| less that of pairs 0 to 9
+    logic [31:0]        code_flip;
+    logic signed [8:0]  code_value [10];
+    logic signed [8:0]  code_quadrature [32];
+    logic signed [12:0] value_part [2];
+    logic signed [12:0] quadrature_part [5];
+
+    function automatic int quadrature_group(input int pair);
+        return pair < 5 ? 0 : (pair < 10 ? 1 : (pair < 17 ? 2 : (pair < 24 ? 3 : 4)));
+    endfunction
+
+    always_comb begin
+        for (int i = 0; i < 32; i++) begin
+            code_flip[i] = pls_code[5] ^ ^(pls_code[4:0] & 5'(i));
+            code_quadrature[i] = $signed((pls_code[6] ? code_quadrature_difference[i] : code_quadrature_sum[i])
+                                         ^ {9{code_flip[i]}});
+        end
+        for (int i = 0; i < 10; i++) begin
+            code_value[i] = $signed((pls_code[6] ? code_difference[i] : code_sum[i]) ^ {9{code_flip[i]}});
+        end
+        value_part[0] = 13'sd0;
+        value_part[1] = 13'sd0;
+        for (int i = 0; i < 10; i++) begin
+            value_part[i / 5] = value_part[i / 5] + 13'(code_value[i]) + 13'(code_flip[i]);
+        end
+        for (int h = 0; h < 5; h++) begin
+            quadrature_part[h] = 13'sd0;
+        end
+        for (int i = 0; i < 32; i++) begin
+            quadrature_part[quadrature_group(i)] = quadrature_part[quadrature_group(i)] + 13'(code_quadrature[i])
+                                                 + 13'(code_flip[i]);
+        end
+    end
+
+    logic signed [12:0] value_partial [2];
+    logic signed [12:0] quadrature_partial [5];
+
+    always_ff @(posedge clk) begin
+        if (pls_done) begin
+            for (int h = 0; h < 2; h++) begin
+                value_partial[h] <= value_part[h];
+            end
+            for (int h = 0; h < 5; h++) begin
+                quadrature_partial[h] <= quadrature_part[h];
+            end
+        end
+    end
+
+    logic signed [13:0] first_re;
+    logic signed [13:0] first_im;
+    logic signed [13:0] second_re;
+    logic signed [13:0] second_im;
+
+    assign first_re = 14'(sof_sum_re) + 14'(value_partial[0]) + 14'(value_partial[1]);
+    assign first_im = 14'(sof_sum_im) + 14'(quadrature_partial[0]) + 14'(quadrature_partial[1]);
+    assign second_re = 14'(pls_magnitude) + 14'(pls_code[5]) - 14'(value_partial[0]) - 14'(value_partial[1]);
+    assign second_im = 14'(quadrature_partial[2]) + 14'(quadrature_partial[3]) + 14'(quadrature_partial[4]);
+
+    // angle(S0 + S1), then angle(H1) less the mean err of its half
+    logic signed [8:0]  sum_re;
+    logic signed [8:0]  sum_im;
+    logic               phase_load;
+    logic signed [15:0] phase_load_x;
+    logic signed [15:0] phase_load_y;
+    logic signed [17:0] phase_load_angle;
+    logic signed [17:0] phase_angle;
+    logic [27:0]        phase_scaled;
+
+    assign sum_re = 9'(candidate_s0_re_local) + 9'(candidate_s1_re_local);
+    assign sum_im = 9'(candidate_s0_im_local) + 9'(candidate_s1_im_local);
+    assign phase_load = candidate_valid_local | estimate_load;
+    assign phase_load_x = candidate_valid_local ? 16'(sum_re) : 16'(first_re);
+    assign phase_load_y = candidate_valid_local ? 16'(sum_im) : 16'(first_im);
+    assign phase_load_angle = candidate_valid_local ? 18'sd0 : -18'(mean_first);
+
+    // its scaled angle serves only the second estimate, 1456 * (b1 + mean), so 28 bits hold it
+    tsa_header_angle #(
+        .WIDTH        (16),
+        .SCALED_WIDTH (28)
+    ) u_phase_angle (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .load        (phase_load),
+        .load_second (~candidate_valid_local),
+        .load_x      (phase_load_x),
+        .load_y      (phase_load_y),
+        .load_angle  (phase_load_angle),
+        .load_scaled (28'd0),
+        .angle       (phase_angle),
+        .scaled      (phase_scaled),
+        .negated     ()
+    );
+
+    // angle(D) with 5041 * aD + 128 alongside, then angle(H2) less the mean err
+    // of its half with (F_acq << 8) + 128 + 1456 * (b2 + mean) alongside
+    logic               frequency_load;
+    logic signed [16:0] frequency_load_x;
+    logic signed [16:0] frequency_load_y;
+    logic signed [17:0] frequency_load_angle;
+    logic [31:0]        frequency_load_scaled;
+    logic signed [17:0] frequency_angle;
+    logic [31:0]        frequency_scaled;
+    logic               frequency_negated;
+
+    assign frequency_load = candidate_valid_local | estimate_load;
+    assign frequency_load_x = candidate_valid_local ? multiply_result[0] : 17'(second_re);
+    assign frequency_load_y = candidate_valid_local ? multiply_result[1] : 17'(second_im);
+    assign frequency_load_angle = candidate_valid_local ? 18'sd0 : -18'(mean_second);
+    assign frequency_load_scaled = candidate_valid_local ? 32'd128 : {header_frequency, 8'd128};
+
+    tsa_header_angle #(
+        .WIDTH (17)
+    ) u_frequency_angle (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .load        (frequency_load),
+        .load_second (~candidate_valid_local),
+        .load_x      (frequency_load_x),
+        .load_y      (frequency_load_y),
+        .load_angle  (frequency_load_angle),
+        .load_scaled (frequency_load_scaled),
+        .angle       (frequency_angle),
+        .scaled      (frequency_scaled),
+        .negated     (frequency_negated)
+    );
+
+    // F_acq and PH(26) plus the coarse rounding offset 2^19:
+    // ((phase_base + aS) << 8) + 26 * f24 - ((25 * f24 + 1) >> 1) = ((base << 9) + 27 * f24) >> 1.
+    // aD is signed, so 5041 * 65536 comes off the scaled sum when the start
+    // negation turned a positive step sum past 32768.
+    logic               fine_wrap;
+    logic signed [24:0] fine_frequency;
+    logic signed [24:0] start_phase;
+    logic [23:0]        start_frequency;
+
+    assign fine_wrap = frequency_negated & frequency_angle[15];
+    assign fine_frequency = 25'($signed(frequency_scaled[31:8]));
+    assign start_phase = {phase_base, 9'd0} + {phase_angle[15:0], 9'd0} + (fine_frequency <<< 4)
+                       + (fine_frequency <<< 3) + (fine_frequency <<< 1) + fine_frequency
+                       - (fine_wrap ? 25'sd1288960 : 25'sd0);
+    assign start_frequency = {hyp_step, 8'd0} + frequency_scaled[31:8] - (fine_wrap ? 24'd1290496 : 24'd0);
+
+    // F_hdr = F_acq + rnd(1456 * d, 8), where d = b2 - b1 taken as signed, so
+    // 1456 * 65536 is taken off or put back when b2 - b1 leaves that range; the
+    // scaled angles lack the means, whose difference comes off here, and
+    // (b1 << 8) + (d << 7) = (b1 + b2) << 7 with bit 23 turned at such a wrap
+    logic signed [17:0] angle_difference;
+    logic [16:0]        angle_sum;
+    logic               angle_wrap_up;
+    logic               angle_wrap_down;
+    logic [23:0]        scaled_difference;
+    logic [23:0]        scaled_difference_up;
+    logic [23:0]        scaled_difference_down;
+    logic [23:0]        identifier_frequency;
+    logic [23:0]        identifier_offset;
+    logic [23:0]        identifier_base;
+
+    assign angle_difference = frequency_angle - phase_angle;
+    assign angle_sum = 17'(frequency_angle + phase_angle);
+    assign angle_wrap_up = angle_difference > 18'sd32767;
+    assign angle_wrap_down = angle_difference < -18'sd32768;
+    assign scaled_difference = 24'((frequency_scaled - 32'($signed(phase_scaled)) - 32'(mean_difference_scaled)) >> 8);
+    assign scaled_difference_up = 24'((frequency_scaled - 32'($signed(phase_scaled)) - 32'(mean_difference_scaled)
+                                       - 32'd95420416) >> 8);
+    assign scaled_difference_down = 24'((frequency_scaled - 32'($signed(phase_scaled)) - 32'(mean_difference_scaled)
+                                         + 32'd95420416) >> 8);
+    assign identifier_frequency = angle_wrap_up ? scaled_difference_up
+                                : (angle_wrap_down ? scaled_difference_down : scaled_difference);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            header_frequency <= 24'd0;
+            header_phase <= 24'd0;
+        end else begin
+            if (stream_start) begin
+                header_frequency <= start_frequency;
+            end else if (estimate_frequency) begin
+                header_frequency <= identifier_frequency;
+            end
+            // PHI_hdr = P(90) - 90 * F_hdr
+            if (identifier_start) begin
+                header_phase <= identifier_base - (header_frequency << 5) - (header_frequency << 3)
+                              - (header_frequency << 2) - header_frequency - 24'h080000;
+            end
+        end
+    end
+
+    // PHI0 + 45 * F_acq + 2^19 = PH(26) + 2^19 + 19 * F_acq, the part of P(90) + 2^19 known
+    // before the second estimate; P(90) + 2^19 = identifier_base + 45 * F_hdr
+    always_ff @(posedge clk) begin
+        if (phase_done) begin
+            identifier_offset <= stream_phase + (header_frequency << 4) + (header_frequency << 1) + header_frequency;
+        end
+        if (estimate_frequency) begin
+            identifier_base <= (identifier_offset + {angle_sum[16:0], 7'd0})
+                             ^ {angle_wrap_up | angle_wrap_down, 23'd0};
+        end
+    end
+
+    // soft value stream state
+    logic [1:0] advance;
+
+    assign advance = 2'(active0) + 2'(active1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stream_active <= 1'b0;
+            stream_identifier <= 1'b0;
+            stream_base <= 9'd0;
+        end else if (stream_start) begin
+            stream_active <= 1'b1;
+            stream_identifier <= 1'b0;
+            stream_base <= header_position[8:0];
+        end else if (identifier_start) begin
+            stream_active <= 1'b1;
+            stream_identifier <= 1'b1;
+        end else if (stream_end) begin
+            stream_active <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (stream_start) begin
+            stream_phase <= start_phase[24:1];
+            scrambler <= 15'h4A3D;
+        end else begin
+            if (identifier_start) begin
+                stream_phase <= identifier_base + (header_frequency << 5) + (header_frequency << 3)
+                              + (header_frequency << 2) + header_frequency;
+            end else begin
+                case (advance)
+                    2'd1:    stream_phase <= stream_phase + header_frequency;
+                    2'd2:    stream_phase <= stream_phase + (header_frequency << 1);
+                    default: stream_phase <= stream_phase;
+                endcase
+            end
+            case (advance)
+                2'd1:    scrambler <= {scrambler[13:0], scramble0};
+                2'd2:    scrambler <= {scrambler[12:0], scramble0, scrambler[13] ^ scrambler[12]};
+                default: scrambler <= scrambler;
+            endcase
+        end
+        if (phase_done) begin
+            sof_phase <= stream_phase - (header_frequency << 4) - (header_frequency << 3) - (header_frequency << 1);
+        end else if (sof_active) begin
+            sof_phase <= sof_phase + header_frequency;
+        end
     end
 
 endmodule

@@ -93,9 +93,10 @@ module tsa_loops (
     logic        start_ready;
     logic        start_armed;
     logic [23:0] start_frequency;
+    logic [23:0] start_word_frequency;
     logic [11:0] start_gain;
     logic        start_word_valid;
-    logic        start_word_lock;
+    logic        start_word_flag;
     logic [10:0] start_word_age;
     logic [15:0] start_word_phase;
     logic        start_phase_late;
@@ -130,7 +131,6 @@ module tsa_loops (
     logic [6:0]  frame_code;
     logic [23:0] frame_end;
     logic        frame_word_valid;
-    logic        frame_word_lock;
     logic [10:0] frame_word_age;
     logic [15:0] frame_kp;
     logic [15:0] frame_kf;
@@ -139,6 +139,10 @@ module tsa_loops (
     logic [2:0]  frame_lock_shift;
 
     logic        lock_flag;
+    logic        header_pending;
+    logic        header_lock;
+    logic        real_positive;
+    logic        frequency_flag;
     logic [15:0] relock_time;
     logic [10:0] age_at_end;
 
@@ -154,7 +158,7 @@ module tsa_loops (
     logic [7:0]  retire_slice;
     logic [23:0] retire_frequency;
     logic [11:0] retire_gain;
-    logic        retire_lock;
+    logic        retire_flag;
     logic [10:0] retire_age;
     logic [23:0] retire_acc;
     logic [23:0] retire_end;
@@ -167,6 +171,7 @@ module tsa_loops (
     logic [15:0] restore_reference;
     logic [15:0] restore_phase;
     logic        restore_phase_late;
+    logic [23:0] restore_frequency;
     logic [15:0] restore_error;
 
     // descriptor of the next frame
@@ -241,7 +246,7 @@ module tsa_loops (
             start_ready <= 1'b0;
             start_armed <= 1'b0;
             start_word_valid <= 1'b0;
-            start_word_lock <= 1'b0;
+            start_word_flag <= 1'b0;
             start_word_age <= 11'd0;
             start_phase_late <= 1'b0;
         end else begin
@@ -250,13 +255,13 @@ module tsa_loops (
             start_word_valid <= from_running | from_retired | context_valid;
             start_phase_late <= from_running | from_retired;
             if (from_running) begin
-                start_word_lock <= lock_flag;
+                start_word_flag <= frequency_flag;
                 start_word_age <= age_at_end;
             end else if (from_retired) begin
-                start_word_lock <= retire_lock;
+                start_word_flag <= retire_flag;
                 start_word_age <= retire_age;
             end else begin
-                start_word_lock <= context_word[11];
+                start_word_flag <= context_word[11];
                 start_word_age <= context_word[10:0];
             end
         end
@@ -264,22 +269,25 @@ module tsa_loops (
 
     always_ff @(posedge clk) begin
         if (from_running) begin
-            start_frequency <= frequency;
+            start_word_frequency <= frequency;
             start_gain <= gain;
         end else if (from_retired) begin
-            start_frequency <= retire_frequency;
+            start_word_frequency <= retire_frequency;
             start_gain <= retire_gain;
         end else if (context_valid) begin
-            start_frequency <= context_word[63:40];
+            start_word_frequency <= context_word[63:40];
             start_gain <= context_word[23:12];
         end else begin
-            start_frequency <= wait_frequency;
+            start_word_frequency <= wait_frequency;
             start_gain <= config_gain_init;
         end
         start_word_phase <= context_word[39:24];
         start_plus <= wait_phase + start_frequency;
         start_plus2 <= wait_phase + {start_frequency[22:0], 1'b0};
     end
+
+    // a word gives its frequency only with the frequency flag, otherwise the frame starts from F_hdr
+    assign start_frequency = (start_word_valid & start_word_flag) ? start_word_frequency : wait_frequency;
 
     // phase of every symbol at the replay output
     // A loop update restarts the accumulator from a phase computed in advance, the
@@ -514,7 +522,6 @@ module tsa_loops (
             frame_slice <= 8'd0;
             frame_code <= 7'd0;
             frame_word_valid <= 1'b0;
-            frame_word_lock <= 1'b0;
             frame_word_age <= 11'd0;
             frame_lock_shift <= 3'd0;
             restore_phase_late <= 1'b0;
@@ -523,7 +530,6 @@ module tsa_loops (
             frame_slice <= wait_slice;
             frame_code <= wait_code;
             frame_word_valid <= start_word_valid;
-            frame_word_lock <= start_word_lock;
             frame_word_age <= start_word_age;
             frame_lock_shift <= config_lock_shift;
             restore_phase_late <= start_phase_late;
@@ -539,6 +545,7 @@ module tsa_loops (
         restore_index <= wait_index;
         restore_reference <= wait_phase[23:8];
         restore_phase <= start_word_phase;
+        restore_frequency <= start_word_frequency;
     end
 
     // block position, one cycle behind the symbol records
@@ -709,6 +716,27 @@ module tsa_loops (
 
     assign status_carrier_lock = lock_flag;
 
+    // frequency flag: lock at the header block and S.re > 0 at the last block
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            header_pending <= 1'b0;
+            header_lock <= 1'b0;
+            real_positive <= 1'b0;
+        end else if (start) begin
+            header_pending <= 1'b1;
+            header_lock <= 1'b0;
+            real_positive <= 1'b0;
+        end else if (block_done) begin
+            header_pending <= 1'b0;
+            if (header_pending) begin
+                header_lock <= block_lock;
+            end
+            real_positive <= !sum_real[17] && (sum_real != 18'd0);
+        end
+    end
+
+    assign frequency_flag = header_lock & real_positive;
+
     // Three serial multipliers take two bits of the loop gains per cycle. Each
     // accumulator starts at the rounding constant of its product.
     logic [3:0]  engine_count;
@@ -830,7 +858,7 @@ module tsa_loops (
     always_comb begin
         if (!lock_flag) begin
             age_at_end = 11'd0;
-        end else if (frame_word_valid && frame_word_lock) begin
+        end else if (frame_word_valid) begin
             age_at_end = (frame_word_age == 11'h7ff) ? 11'h7ff : frame_word_age + 11'd1;
         end else begin
             age_at_end = 11'd1;
@@ -849,13 +877,13 @@ module tsa_loops (
             retire_slice <= 8'd0;
             retire_frequency <= 24'd0;
             retire_gain <= 12'd0;
-            retire_lock <= 1'b0;
+            retire_flag <= 1'b0;
             retire_age <= 11'd0;
         end else begin
             retire_slice <= frame_slice;
             retire_frequency <= frequency;
             retire_gain <= gain;
-            retire_lock <= lock_flag;
+            retire_flag <= frequency_flag;
             retire_age <= age_at_end;
         end
     end
@@ -917,9 +945,9 @@ module tsa_loops (
             job_multiplicand <= retire_frequency;
             job_multiplier <= retire_end;
         end else if (job_start_restore) begin
-            // the frame still runs on the frequency of its stored word
+            // the stored frequency refers the phase forward, whether or not the frame started from it
             job_product <= 24'd0;
-            job_multiplicand <= frequency;
+            job_multiplicand <= restore_frequency;
             job_multiplier <= restore_index;
         end else begin
             job_product <= job_product
@@ -972,7 +1000,7 @@ module tsa_loops (
     end
 
     assign writeback_slice = retire_slice;
-    assign writeback_word = {retire_frequency, retire_phase, retire_gain, retire_lock, retire_age};
+    assign writeback_word = {retire_frequency, retire_phase, retire_gain, retire_flag, retire_age};
 
     // relock of the last frame that started from a stored word
     always_ff @(posedge clk or negedge rst_n) begin

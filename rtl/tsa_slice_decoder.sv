@@ -20,6 +20,8 @@ module tsa_slice_decoder (
     output logic                pls_valid,
     output logic [6:0]          pls_code,
     output logic [12:0]         pls_length,
+    output logic [13:0]         pls_magnitude,
+    output logic                header_done,
 
     output logic                decision_valid,
     output logic [23:0]         decision_index,
@@ -405,6 +407,13 @@ module tsa_slice_decoder (
         end
     end
 
+    // |W| of the winning code term less its sign, for the second header estimate
+    always_ff @(posedge clk) begin
+        if (best_done && !best_slice) begin
+            pls_magnitude <= best_magnitude[winner_pair][13:0];
+        end
+    end
+
     // cycles since header symbol 217 was sampled; the strobe comes one edge after it
     logic [7:0] latency_count;
 
@@ -473,5 +482,6 @@ module tsa_slice_decoder (
     assign status_last_selected = decision_selected;
     assign event_decoded = decision_valid;
     assign event_decision = decision_valid;
+    assign header_done = decide;
 
 endmodule
