@@ -39,7 +39,7 @@ CORE_MARGIN_ROWS ?= 3
 MACRO_HALO ?= 10
 
 # placement
-PLACE_DENSITY ?= 0.62
+PLACE_DENSITY ?= 0.66
 GLOBAL_PLACE_FLAGS ?= -timing_driven
 
 # layout and hand-off views

@@ -12,9 +12,11 @@ foreach lib $::env(SLOW_MACRO_LIBS) {
 yosys read_slang --threads $::env(THREADS) --keep-hierarchy --top $top {*}$::env(RTL_FILES)
 yosys hierarchy -check -top $top
 
-# units stay whole until they are counted, the wrappers inside them are flattened
+# Units stay whole until they are counted, the wrappers inside them are flattened. The header angle
+# units are mapped on their own too: inside the large collector the mapper takes a far heavier wire-load
+# model and builds their adders as buffered ripple chains (1.5 ns slower without wires).
 set units {}
-set unit_pattern [format {^tsa_\w+\$%s\.u_\w+$} $top]
+set unit_pattern [format {^tsa_\w+\$%s\.u_\w+(\.u_\w+_angle)?$} $top]
 foreach module [split [string trim [yosys tee -q -s result.string select -list-mod *]] "\n"] {
     if {[regexp $unit_pattern $module]} {
         yosys setattr -mod -set keep_hierarchy 1 $module
@@ -50,20 +52,21 @@ foreach cell $dont_use {
 yosys dfflibmap -liberty $cell_lib {*}$dont_use_args
 yosys opt -purge
 
-# delay-oriented mapping, since the area script misses the clock on this kit
+# Delay-oriented mapping, since the area script misses the clock on this kit. The mapper's fanout buffers
+# are left out (5,500 of them), because placement buffers every net again from real distances.
 set constraints [file join $out_dir abc.constr]
 set file [open $constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 6.0"
 close $file
 yosys setundef -zero
-yosys abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
+yosys abc -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c" \
     -liberty $cell_lib {*}$dont_use_args -constr $constraints -D $::env(CLOCK_PERIOD_PS)
 yosys opt_clean -purge
 
 # unit sizes before flattening
 set report [open [file join $report_dir synth_units.txt] w]
-puts $report [format "%-20s %-18s %8s %8s %8s %12s" instance module cells buffers flops area_um2]
+puts $report [format "%-36s %-18s %8s %8s %8s %12s" instance module cells buffers flops area_um2]
 set total_cells 0
 set total_buffers 0
 set total_area 0.0
@@ -74,12 +77,12 @@ foreach module [lsort $units] {
     set buffers [lindex [yosys tee -q -s result.string select -count $module/t:sg13g2_buf_*] 0]
     set flops [lindex [yosys tee -q -s result.string select -count $module/t:sg13g2_dfrbp*] 0]
     regexp {^(tsa_\w+)\$[^.]+\.(.+)$} $module -> name instance
-    puts $report [format "%-20s %-18s %8d %8d %8d %12.1f" $instance $name $cells $buffers $flops $area]
+    puts $report [format "%-36s %-18s %8d %8d %8d %12.1f" $instance $name $cells $buffers $flops $area]
     incr total_cells $cells
     incr total_buffers $buffers
     set total_area [expr {$total_area + $area}]
 }
-puts $report [format "%-20s %-18s %8d %8d %8s %12.1f" total "" $total_cells $total_buffers "" $total_area]
+puts $report [format "%-36s %-18s %8d %8d %8s %12.1f" total "" $total_cells $total_buffers "" $total_area]
 close $report
 
 # one flat netlist

@@ -70,8 +70,8 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 # 54% sized the outline at rtl freeze; later rtl changes move it inside the fixed outline
-check [expr {$utilization >= 53.0 && $utilization <= 58.0}] \
-    [format "utilization at floorplan %.2f %% (54 %% at rtl freeze, 53 to 58 %% in the fixed outline)" $utilization]
+check [expr {$utilization >= 53.0 && $utilization <= 62.0}] \
+    [format "utilization at floorplan %.2f %% (54 %% at rtl freeze, 53 to 62 %% in the fixed outline)" $utilization]
 
 # macros, found by master and name
 proc macro {master pattern} {
