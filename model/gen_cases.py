@@ -49,9 +49,9 @@ STALE_BEFORE = 150
 STALE_AFTER = 30
 AMPLITUDE = 1400
 
-# Es/N0 of the header noise run, with Es the square of AMPLITUDE and N0 twice the noise variance of I or Q.
-# It stands in for the header decode floor until the specification states one.
-HEADER_FLOOR_DB = 5.0
+# the specification's header decode floor, with Es the square of AMPLITUDE and N0 twice the noise
+# variance of I or Q
+HEADER_FLOOR_DB = 10.0
 
 
 def detect_hypotheses():
@@ -764,8 +764,16 @@ def case_relock(case, coverage):
     others = [coverage.fresh_slice() for _ in range(5)]
     case.carriers.update({a: [0.021, 0.1], b: [-0.017, 0.6], c: [0.0043, 0.35], d: [-0.028, 0.8]})
 
+    # The one-pilot slices are taken from those that earlier cases deliver, so that later cases keep their
+    # slices. At these carriers the first visits of e and f end unlocked at their pilot block with S.re > 0,
+    # so their words carry the frequency flag without the lock flag.
+    e, f, g, h = sorted(coverage.slices_seen)[:4]
+    case.carriers.update({e: [-0.00077, 0.1], f: [-0.01, 0.6], g: [0.027, 0.85], h: [-0.024, 0.3]})
+    one_pilot_shortest, one_pilot_longest = 2, 5
+    selected = [a, b, c, d, e, f, g, h] + others[:2]
+
     # the reset configuration throughout, with no warm-up visits
-    case.startup(mask=mask_of([a, b, c, d] + others[:2]))
+    case.startup(mask=mask_of(selected))
     rng = case.rng
     visited = set()
 
@@ -774,7 +782,7 @@ def case_relock(case, coverage):
         for frame in sent:
             if frame["slice"] in visited:
                 relock_read(case, frame)
-            if frame["slice"] in (a, b, c, d, others[0], others[1]):
+            if frame["slice"] in selected:
                 visited.add(frame["slice"])
         return sent
 
@@ -798,6 +806,20 @@ def case_relock(case, coverage):
     # long absence, with two other selected slices revisited in it
     visit(*[(others[k % 5], SHORTEST) for k in range(36)])
     visit((a, SHORTEST), (b, SHORTEST), (c, LONGEST), (d, SHORTEST))
+
+    # one-pilot frames after shortest, longest and one-pilot frames, and revisits after one-pilot frames
+    visit((e, one_pilot_shortest), (f, one_pilot_longest), (g, one_pilot_shortest), (h, one_pilot_longest))
+    visit((a, one_pilot_shortest), (b, one_pilot_longest), (c, one_pilot_longest), (d, one_pilot_shortest),
+          (e, SHORTEST), (f, one_pilot_shortest), (g, SHORTEST), (h, one_pilot_shortest))
+    turn(f, h)
+    visit((a, SHORTEST), (b, one_pilot_shortest), (c, SHORTEST), (d, one_pilot_longest),
+          (e, one_pilot_longest), (f, SHORTEST), (g, one_pilot_shortest), (h, SHORTEST))
+
+    # Reject the case when no restored word has its two flags apart, because the run could then not tell
+    # the frequency flag from the lock flag.
+    case.requirements.append((lambda receiver: any(
+        frame["restored"] and frame["restored"]["frequency_flag"] != (frame["restored"]["age"] > 0)
+        for frame in case.delivered), "no restored word has a frequency flag apart from its lock flag"))
     case.finish()
 
 
