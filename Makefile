@@ -69,6 +69,19 @@ endef
 
 SHELL = /bin/bash
 
+# stages depend on stamps of their inputs' content, not on the inputs' dates
+STAMP_DIR = $(FLOW_DIR)/inputs
+FLOW_INPUTS := $(sort $(wildcard flow/*.tcl flow/*.py flow/constraints/*.sdc) $(RTL_FILES) $(DESIGN_JSON))
+SETTINGS_synth = $(DESIGN_TOP) $(CLOCK_PERIOD_PS)
+SETTINGS_floorplan = $(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_UTILIZATION) $(CORE_ASPECT) $(CORE_MARGIN_SITES) $(CORE_MARGIN_ROWS) $(MACRO_HALO)
+SETTINGS_place = $(PLACE_DENSITY) $(GLOBAL_PLACE_FLAGS)
+STAMPED := $(shell flow/stamp_inputs.sh $(STAMP_DIR) $(FLOW_INPUTS) "settings/synth=$(SETTINGS_synth)" \
+	"settings/floorplan=$(SETTINGS_floorplan)" "settings/place=$(SETTINGS_place)" && echo ok)
+ifneq ($(STAMPED),ok)
+$(error the input stamps could not be written in $(STAMP_DIR))
+endif
+in = $(addprefix $(STAMP_DIR)/,$(1))
+
 .PHONY: cts global_route detail_route eco finish gds views picture
 .PHONY: synth scan floorplan pdn global_place place ci-place check-floorplan check-floorplan-bad early clean-flow script
 .DEFAULT_GOAL := place
@@ -80,22 +93,22 @@ pdn: $(FLOW_DIR)/2_3_pdn.odb
 global_place: $(FLOW_DIR)/3_1_global_place.odb
 place: $(FLOW_DIR)/3_2_place.odb
 
-$(FLOW_DIR)/1_synth.v: flow/synth.tcl $(RTL_FILES) $(DESIGN_JSON)
+$(FLOW_DIR)/1_synth.v: $(call in,flow/synth.tcl $(RTL_FILES) $(DESIGN_JSON) settings/synth)
 	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
 
-$(FLOW_DIR)/2_1_scan.odb: flow/scan.tcl flow/setup.tcl $(FLOW_DIR)/1_synth.v
+$(FLOW_DIR)/2_1_scan.odb: $(call in,flow/scan.tcl flow/setup.tcl) $(FLOW_DIR)/1_synth.v
 	$(call run_stage,2_1_scan,$(OPENROAD) flow/scan.tcl)
 
-$(FLOW_DIR)/2_2_floorplan.odb: flow/floorplan.tcl flow/setup.tcl $(FLOW_DIR)/2_1_scan.odb
+$(FLOW_DIR)/2_2_floorplan.odb: $(call in,flow/floorplan.tcl flow/setup.tcl settings/floorplan) $(FLOW_DIR)/2_1_scan.odb
 	$(call run_stage,2_2_floorplan,$(OPENROAD) flow/floorplan.tcl)
 
-$(FLOW_DIR)/2_3_pdn.odb: flow/pdn.tcl flow/setup.tcl $(FLOW_DIR)/2_2_floorplan.odb
+$(FLOW_DIR)/2_3_pdn.odb: $(call in,flow/pdn.tcl flow/setup.tcl) $(FLOW_DIR)/2_2_floorplan.odb
 	$(call run_stage,2_3_pdn,$(OPENROAD) flow/pdn.tcl)
 
-$(FLOW_DIR)/3_1_global_place.odb: flow/global_place.tcl flow/setup.tcl $(FUNC_SDC) $(FLOW_DIR)/2_3_pdn.odb
+$(FLOW_DIR)/3_1_global_place.odb: $(call in,flow/global_place.tcl flow/scan_chains.tcl flow/setup.tcl $(FUNC_SDC) settings/place) $(FLOW_DIR)/2_3_pdn.odb
 	$(call run_stage,3_1_global_place,$(OPENROAD) flow/global_place.tcl)
 
-$(FLOW_DIR)/3_2_place.odb: flow/place.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC) $(FLOW_DIR)/3_1_global_place.odb
+$(FLOW_DIR)/3_2_place.odb: $(call in,flow/place.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC)) $(FLOW_DIR)/3_1_global_place.odb
 	$(call run_stage,3_2_place,$(OPENROAD) flow/place.tcl)
 
 cts: $(FLOW_DIR)/4_1_cts.odb
@@ -105,25 +118,25 @@ eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
-$(FLOW_DIR)/4_1_cts.odb: flow/cts.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC) $(FLOW_DIR)/3_2_place.odb
+$(FLOW_DIR)/4_1_cts.odb: $(call in,flow/cts.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC)) $(FLOW_DIR)/3_2_place.odb
 	$(call run_stage,4_1_cts,$(OPENROAD) flow/cts.tcl)
 
-$(FLOW_DIR)/5_1_global_route.odb: flow/global_route.tcl flow/routing.tcl flow/setup.tcl flow/timing_reports.tcl $(FUNC_SDC) $(FLOW_DIR)/4_1_cts.odb
+$(FLOW_DIR)/5_1_global_route.odb: $(call in,flow/global_route.tcl flow/routing.tcl flow/setup.tcl flow/timing_reports.tcl $(FUNC_SDC)) $(FLOW_DIR)/4_1_cts.odb
 	$(call run_stage,5_1_global_route,$(OPENROAD) flow/global_route.tcl)
 
-$(FLOW_DIR)/5_2_detail_route.odb: flow/detail_route.tcl flow/routing.tcl flow/setup.tcl $(FLOW_DIR)/5_1_global_route.odb
+$(FLOW_DIR)/5_2_detail_route.odb: $(call in,flow/detail_route.tcl flow/routing.tcl flow/setup.tcl) $(FLOW_DIR)/5_1_global_route.odb
 	$(call run_stage,5_2_detail_route,$(OPENROAD) flow/detail_route.tcl)
 
-$(FLOW_DIR)/5_3_eco_start.spef: flow/eco_extract.tcl flow/setup.tcl flow/repair.tcl $(FLOW_DIR)/5_2_detail_route.odb
+$(FLOW_DIR)/5_3_eco_start.spef: $(call in,flow/eco_extract.tcl flow/setup.tcl flow/repair.tcl) $(FLOW_DIR)/5_2_detail_route.odb
 	$(call run_stage,5_3_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 
-$(FLOW_DIR)/5_3_eco.odb: flow/eco.tcl flow/routing.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC) $(FLOW_DIR)/5_3_eco_start.spef
+$(FLOW_DIR)/5_3_eco.odb: $(call in,flow/eco.tcl flow/routing.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC)) $(FLOW_DIR)/5_3_eco_start.spef
 	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
 
-$(FLOW_DIR)/6_final.odb: flow/finish.tcl flow/setup.tcl flow/timing_reports.tcl $(FUNC_SDC) $(FLOW_DIR)/5_3_eco.odb
+$(FLOW_DIR)/6_final.odb: $(call in,flow/finish.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC)) $(FLOW_DIR)/5_3_eco.odb
 	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
 
-$(FLOW_DIR)/6_final.gds: flow/stream.py $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.gds: $(call in,flow/stream.py) $(FLOW_DIR)/6_final.odb
 	$(call run_stage,6_gds,$(PYTHON_EXE) flow/stream.py $(FLOW_DIR)/6_final.def $@)
 
 # hand-off views
@@ -137,11 +150,11 @@ $(VIEW_BASE).gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE)_pg.v &: flow/views.tcl $(FLOW_DIR)/6_final.odb
+$(VIEW_BASE).lef $(VIEW_BASE).v $(VIEW_BASE)_pg.v &: $(call in,flow/views.tcl flow/setup.tcl) $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(VIEW_DIR)
 	$(call run_stage,views_abstract,env VIEW_STEP=abstract $(OPENROAD) flow/views.tcl)
 
-$(VIEW_BASE)_typ.spef: flow/views.tcl $(FLOW_DIR)/6_final.odb
+$(VIEW_BASE)_typ.spef: $(call in,flow/views.tcl flow/setup.tcl) $(FLOW_DIR)/6_final.odb
 	@mkdir -p $(VIEW_DIR)
 	$(call run_stage,views_extract,env VIEW_STEP=extract $(OPENROAD) flow/views.tcl)
 
@@ -153,15 +166,15 @@ $(VIEW_BASE)_slow.spef $(VIEW_BASE)_fast.spef: $(VIEW_BASE)_%.spef: $(VIEW_BASE)
 	sed '1,30s/^\*C_UNIT 1 PF$$/*C_UNIT $(RC_SCALE_$*) PF/' $< > $@
 	@head -n 30 $@ | grep -qx '\*C_UNIT $(RC_SCALE_$*) PF' || { echo "$@: no C_UNIT of 1 PF to scale"; rm -f $@; exit 1; }
 
-$(VIEW_BASE)_func.sdc $(VIEW_BASE)_shift.sdc: $(VIEW_BASE)_%.sdc: flow/views.tcl $(FLOW_DIR)/6_final.odb \
-		$(VIEW_BASE)_slow.spef $(VIEW_BASE)_fast.spef $(FUNC_SDC) $(SHIFT_SDC)
+$(VIEW_BASE)_func.sdc $(VIEW_BASE)_shift.sdc: $(VIEW_BASE)_%.sdc: $(call in,flow/views.tcl flow/setup.tcl $(FUNC_SDC) $(SHIFT_SDC)) \
+		$(FLOW_DIR)/6_final.odb $(VIEW_BASE)_slow.spef $(VIEW_BASE)_fast.spef
 	$(call run_stage,views_$*,env VIEW_STEP=$* $(OPENROAD) flow/views.tcl)
 
-$(UNDRIVEN_SDC): $(FUNC_SDC)
+$(UNDRIVEN_SDC): $(call in,$(FUNC_SDC))
 	@mkdir -p $(FLOW_DIR)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $@
 
-$(VIEW_BASE)_slow.lib $(VIEW_BASE)_fast.lib: $(VIEW_BASE)_%.lib: flow/views.tcl $(FLOW_DIR)/6_final.odb \
+$(VIEW_BASE)_slow.lib $(VIEW_BASE)_fast.lib: $(VIEW_BASE)_%.lib: $(call in,flow/views.tcl flow/setup.tcl) $(FLOW_DIR)/6_final.odb \
 		$(VIEW_BASE)_%.spef $(UNDRIVEN_SDC)
 	$(call run_stage,views_$*,env VIEW_STEP=$* UNDRIVEN_SDC=$(UNDRIVEN_SDC) $(OPENROAD) flow/views.tcl)
 
@@ -177,14 +190,14 @@ $(REPORT_DIR)/views_gds.txt: $(VIEW_BASE).gds $(VIEW_BASE).lef
 		$(VIEW_BASE).gds $(VIEW_BASE).lef $(DESIGN_TOP) > $@.part
 	mv $@.part $@
 
-$(REPORT_DIR)/views_lef.txt: flow/views_check.tcl flow/floorplan.tcl $(FLOW_DIR)/6_final.odb $(VIEW_BASE).lef
+$(REPORT_DIR)/views_lef.txt: $(call in,flow/views_check.tcl flow/floorplan.tcl flow/setup.tcl) $(FLOW_DIR)/6_final.odb $(VIEW_BASE).lef
 	$(call run_stage,views_check_lef,env VIEW_STEP=lef $(OPENROAD) flow/views_check.tcl)
 
-$(REPORT_DIR)/views_func.txt $(REPORT_DIR)/views_shift.txt: $(REPORT_DIR)/views_%.txt: flow/views_check.tcl \
+$(REPORT_DIR)/views_func.txt $(REPORT_DIR)/views_shift.txt: $(REPORT_DIR)/views_%.txt: $(call in,flow/views_check.tcl flow/setup.tcl) \
 		$(VIEW_BASE).v $(VIEW_BASE)_pg.v $(VIEW_BASE)_slow.spef $(VIEW_BASE)_fast.spef $(VIEW_BASE)_%.sdc
 	$(call run_stage,views_check_$*,env VIEW_STEP=$* $(OPENROAD) flow/views_check.tcl)
 
-$(REPORT_DIR)/views_liberty.txt: flow/views_check.tcl $(VIEW_BASE)_slow.lib $(VIEW_BASE)_fast.lib
+$(REPORT_DIR)/views_liberty.txt: $(call in,flow/views_check.tcl flow/setup.tcl) $(VIEW_BASE)_slow.lib $(VIEW_BASE)_fast.lib
 	$(call run_stage,views_check_liberty,env VIEW_STEP=liberty $(OPENROAD) flow/views_check.tcl)
 
 # layout pictures of the placed and the routed design, and the floorplan by unit from the placed database
@@ -192,20 +205,20 @@ $(REPORT_DIR)/views_liberty.txt: flow/views_check.tcl $(VIEW_BASE)_slow.lib $(VI
 picture: $(FLOW_DIR)/floorplan.png $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png
 floorplan-picture: $(FLOW_DIR)/floorplan.png
 
-$(FLOW_DIR)/3_2_place.gds: flow/stream.py $(FLOW_DIR)/3_2_place.odb
+$(FLOW_DIR)/3_2_place.gds: $(call in,flow/stream.py) $(FLOW_DIR)/3_2_place.odb
 	$(call run_stage,3_2_gds,$(PYTHON_EXE) flow/stream.py $(FLOW_DIR)/3_2_place.def $@)
 
-$(FLOW_DIR)/placed.png: flow/picture.py $(FLOW_DIR)/3_2_place.gds
+$(FLOW_DIR)/placed.png: $(call in,flow/picture.py) $(FLOW_DIR)/3_2_place.gds
 	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/3_2_place.gds $@ placed
 
-$(FLOW_DIR)/routed.png: flow/picture.py $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/routed.png: $(call in,flow/picture.py) $(FLOW_DIR)/6_final.gds
 	$(PYTHON_EXE) flow/picture.py $(FLOW_DIR)/6_final.gds $@ routed
 
-$(REPORT_DIR)/floorplan_shapes.txt: flow/floorplan_picture.tcl $(FLOW_DIR)/3_2_place.odb
+$(REPORT_DIR)/floorplan_shapes.txt: $(call in,flow/floorplan_picture.tcl) $(FLOW_DIR)/3_2_place.odb
 	@mkdir -p $(REPORT_DIR)
 	PICTURE_DB=$(FLOW_DIR)/3_2_place.odb PICTURE_SHAPES=$@ $(OPENROAD) flow/floorplan_picture.tcl
 
-$(FLOW_DIR)/floorplan.png: flow/floorplan_picture.py $(REPORT_DIR)/floorplan_shapes.txt
+$(FLOW_DIR)/floorplan.png: $(call in,flow/floorplan_picture.py) $(REPORT_DIR)/floorplan_shapes.txt
 	$(PYTHON_EXE) flow/floorplan_picture.py $(REPORT_DIR)/floorplan_shapes.txt $@
 
 clean-flow:
