@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the requirements
-and the plan, and again later from the same two documents. Each row is a case that
-failed against the plan, worked through step by step, with the change that followed
-and the test or run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before design work from the requirements and the plan alone,
+and again later from the same two documents. Each row is a case that failed against
+the plan, worked through step by step, with the change that followed and the test or
+run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -18,19 +18,19 @@ and the test or run that covers it. Bench runs are named by their plusargs.
    * - R1
      - A frame whose SOF lands in lane 1, or after a one-symbol beat, has every later
        boundary inside a beat. Sent as whole beats, a symbol leaves under the wrong
-       TUSER and TLAST; split, each frame needs one beat more than it has cycles and
+       TUSER and TLAST. Split, each frame needs one beat more than it has cycles, and
        the FIFO fills.
      - high
      - Symbols keep their lanes up to the FIFO write. Each kept symbol is steered by
        its frame index (even to FIFO 0, odd to FIFO 1) with a write pointer per FIFO,
        and both FIFOs are read at one address. The delay lines shift by the kept count.
-     - bench ``test=lane1``: lane-1 starts and one-symbol beats in SOF, header and
+     - bench ``test=lane1`` (lane-1 starts and one-symbol beats in SOF, header and
        payload, all slices selected, 16-cycle latency and bit-exact output for every
-       symbol
+       symbol)
    * - R2
-     - The commit toggle with one domain reset alone: ``presetn`` after an odd count
-       of commits looks like a commit of cleared values; ``rst_n`` after an even count
-       leaves a written value unloaded while APB reads it back.
+     - One domain reset alone upsets the commit toggle. ``presetn`` after an odd count
+       of commits looks like a commit of cleared values, and ``rst_n`` after an even
+       count leaves a written value unloaded while APB reads it back.
      - high
      - Each domain's reset state is synchronized into the other, the receiver ignores
        the sender in reset and re-baselines on release, the core reloads every shadow
@@ -39,8 +39,8 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - bench reset runs, each reset alone in mid-traffic after odd and even commit
        counts, with an access in the first cycle after the reset ends
    * - R3
-     - Phase restore over an absence: a wrapping age counter gives a wrong restored
-       phase, and the first pilot block comes after the 1,440-symbol bound.
+     - After a long absence a wrapping age counter gives a wrong restored phase, and
+       the first pilot block comes after the 1,440-symbol bound.
      - high
      - The stored phase is referred to the 24-bit symbol index, which is exact for any
        absence. Every frame starts from its own header phase and relocks at its header
@@ -48,46 +48,46 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - bench ``test=relock`` (long absences, a 180-degree phase jump), ``FIGURE
        relock_symbols``
    * - R4
-     - The header decoded with no carrier reference: at 90 degrees the pi/2-BPSK soft
-       values vanish, and midway between hypotheses the identifier's correlation falls
-       by 34 dB.
+     - The header is decoded with no carrier reference. At 90 degrees the pi/2-BPSK
+       soft values vanish, and midway between hypotheses the identifier's correlation
+       falls by 34 dB.
      - high
      - Phase from the SOF segment sums and fine frequency from the angle of their
        differential product are removed from the 192 soft values before descrambling.
-     - bench ``test=carrier``: offsets midway between hypotheses, phases 0, 90 and 180
-       degrees
+     - bench ``test=carrier`` (offsets midway between hypotheses, phases 0, 90 and
+       180 degrees)
    * - R5
-     - One 64-point transform for the slice identifier: with the pair bit set the pair
-       sums are zero and half the identifiers decode at random.
+     - With one 64-point transform for the slice identifier, the pair sums are zero
+       when the pair bit is set, and half the identifiers decode at random.
      - high
      - Pair sums and pair differences are both transformed and the maximum is taken
        over all 256 codewords, on one shared engine.
-     - bench ``test=carrier``: every slice identifier and every supported PLS code
+     - bench ``test=carrier`` (every slice identifier and every supported PLS code)
    * - R6
      - A two-entry skid buffer behind the FIFO read loop either loses beats when
        TREADY falls or limits reads to 2/5 beat per cycle.
      - high
      - An output queue of ten beats beside the east pins, filled by credits from
-       registered state; TREADY drives only its select and enables.
+       registered state. TREADY drives only its select and enables.
      - bench ``test=workload`` (TREADY high, throughput figure) and
        ``test=backpressure`` (one, two and random-cycle drops)
    * - R7
      - Under backpressure every frame can shrink to one TLAST beat, so the descriptor
-       queue would need 511 entries; an overflow with the reserve in use has no entry
-       for TLAST.
+       queue would need 511 entries, and an overflow with the reserve in use has no
+       entry for TLAST.
      - medium
      - Four descriptors. A frame is admitted only with a free descriptor and room for
        its first row and a reserved last row, else dropped whole and counted.
      - bench ``test=overflow`` (TREADY pulsing once per frame, long holds)
    * - R8
-     - Configuration lands word by word at unpredictable cycles: a loop gain mid-frame,
-       a mask half old and half new at a decision.
+     - Configuration lands word by word at unpredictable cycles, for example a loop
+       gain mid-frame, or a mask half old and half new at a decision.
      - medium
-     - Staged registers and one commit handshake; the mask applies at the next
-       decision, loop settings at the next frame start at the derotator.
+     - Staged registers and one commit handshake. The mask applies at the next
+       decision, and loop settings at the next frame start at the derotator.
      - bench ``test=config``, mask and loop gains changed in mid-traffic, bit-exact
    * - R9
-     - Unit budgets below their arithmetic: about 42,000 cells in total at
+     - The unit budgets lie below their arithmetic. The total is about 42,000 cells at
        ``N_HYP`` = 3, and ``N_HYP`` = 2 saves only about 4,300.
      - medium
      - Budgets re-derived, one shared transform engine, outline sized from the first
@@ -97,20 +97,20 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - About 500 core-clock registers of the APB block in the far northeast leave under
        0.2 ns of insertion margin.
      - medium
-     - Only the ``pclk`` side sits in the northeast; the core side sits in the centre
-       beside its consumers, in a fence of its own. The first region stopped
-       timing-driven placement (run r04); the nets of over 1,000 loads are now left
+     - Only the ``pclk`` side sits in the northeast, and the core side sits in the
+       centre beside its consumers, in a fence of its own. The first region stopped
+       timing-driven placement (run r04), so the nets of over 1,000 loads are now left
        unbuffered until placement ends.
-     - run r06: every one of the 743 core-side registers inside the centre
+     - run r06, with every one of the 743 core-side registers inside the centre
        (``make check-floorplan``), and ``make check-clock`` over every ``clk`` sink
    * - R11
      - Each derotator I and Q bit feeds two 12x14 multipliers (28 inputs), over the
        24-sink limit.
      - medium
      - I and Q are registered once per multiplier in the transport stage before it.
-     - ``make check-fanout`` on the r02 and r03 placements: at most 23 sinks
+     - ``make check-fanout`` on the r02 and r03 placements (at most 23 sinks)
    * - C1
-     - The SOF-only frequency estimate is noisy: the identifier's mean phase lies about
+     - The SOF-only frequency estimate is noisy. The identifier's mean phase lies about
        141 symbols from the SOF centre, so at 5 dB about 28% of headers turn by over
        90 degrees and decode to another valid identifier.
      - high
@@ -126,25 +126,25 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        value waits for a frame start at the derotator that can never come.
      - high
      - Correlator settings apply at once while frame sync searches, otherwise at the
-       next predicted frame position; only loop settings wait for the derotator.
+       next predicted frame position. Only loop settings wait for the derotator.
      - bench ``test=config`` (threshold too high, corrected while searching)
    * - C3
      - With holes in the input, a header can take longer than the replay delay allows,
        so the frame leaves the replay buffer before its decision.
      - high
-     - The longest header duration is stated (339 cycles beyond full density); a frame
+     - The longest header duration is stated (339 cycles beyond full density). A frame
        whose decision misses its first symbol at the replay output is dropped whole and
        counted in ``FRAMES_LATE``.
      - bench ``test=gaps`` (sparse input and a long gap inside a header)
    * - C4
-     - ``presetn`` alone: the cleared toggle can reach the core one cycle before the
-       reset state, which then loads staged registers that the reset has cleared.
+     - With ``presetn`` alone, the cleared toggle can reach the core one cycle before
+       the reset state, which then loads staged registers that the reset has cleared.
      - high
      - The staged registers and the toggle are cleared on ``pclk`` only after the core
        has acknowledged the APB reset and blocked loads, and the toggle passes one more
        stage than the reset state.
-     - bench reset runs; the synchronizer skew itself does not occur in simulation, so
-       the fix rests on the structure stated here
+     - bench reset runs. The synchronizer skew itself does not occur in simulation, so
+       the fix rests on the structure stated here.
    * - C5
      - A core reset alone reloads from staged registers that software is half-way
        through writing, so a mixed mask is used until the next commit.
@@ -178,11 +178,11 @@ and the test or run that covers it. Bench runs are named by their plusargs.
 Review of the header estimate change
 ------------------------------------
 
-The change for cases C1 and C7 was reviewed in the same way, by a reviewer who had no
-part in it and was given the requirements, the changed specification sections and,
-for their definitions, the unchanged sections on the frame format, number formats and
-acquisition. The reviewer worked headers at the floor and across the acquisition
-range, holes around the decision, fixed-point widths, and restored slices through it.
+The change for cases C1 and C7 was reviewed in the same way, independently of its
+design, from the requirements, the changed specification sections and, for their
+definitions, the unchanged sections on the frame format, number formats and
+acquisition. The review worked headers at the floor and across the acquisition range,
+holes around the decision, fixed-point widths, and restored slices through it.
 
 .. list-table::
    :header-rows: 1
@@ -206,10 +206,10 @@ range, holes around the decision, fixed-point widths, and restored slices throug
        this one had the fewest failures (556 at 26 dB against 1,756 before). One-pilot
        frames that start from the header's frequency still end unlocked in some cases,
        which the relock table in the specification states.
-     - bench ``test=relock``; the specification's relock table
+     - bench ``test=relock`` and the specification's relock table
    * - H2
-     - Frames of one slice back to back: the next frame's start values seemed to need
-       a write-back that comes after the previous frame's last symbol.
+     - With frames of one slice back to back, the next frame's start values seemed to
+       need a write-back that comes after the previous frame's last symbol.
      - high as read
      - Not a fault of the design. The start values are taken from the previous frame's
        live loop registers, or from its retire registers while its write-back is

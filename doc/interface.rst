@@ -1,9 +1,10 @@
 Tatoosh-TSA interface specification
 ===================================
 
-This is what is seen at the ports and registers of ``tatoosh_tsa``. The arithmetic
-and the frame format are in the Tatoosh-TSA specification, and the reference model
-computes every delivered symbol from them.
+``tatoosh_tsa`` takes two symbols per cycle on ``s_axis``, delivers the selected
+frames derotated and gain-scaled on ``m_axis`` and is configured over APB4. The
+arithmetic and the frame format are defined in the Tatoosh-TSA specification, and
+the reference model computes every delivered symbol from them.
 
 Ports
 -----
@@ -40,7 +41,7 @@ Ports
      - in
      - 1
      - ``clk``
-     - low makes the whole beat a hole; there is no TREADY
+     - low makes the whole beat a hole, and there is no TREADY
    * - ``m_axis_tdata``
      - out
      - 48
@@ -50,7 +51,8 @@ Ports
      - out
      - 2
      - ``clk``
-     - 2'b11, or 2'b01 on the last beat of a truncated frame
+     - 2'b11 on every valid beat except the last beat of a truncated frame, which
+       has 2'b01
    * - ``m_axis_tuser``
      - out
      - 15
@@ -143,11 +145,10 @@ symbols per cycle sustained, with no backpressure.
 Egress
 ------
 
-``m_axis`` follows AXI4-Stream: a beat transfers at a rising edge where
-``m_axis_tvalid`` and ``m_axis_tready`` are both 1, and a beat that is presented
-stays unchanged until it transfers. ``m_axis_tdata`` lane 0 carries frame symbol
-``2i`` and lane 1 symbol ``2i + 1`` of the frame's ``i``-th beat. A delivered frame
-is every symbol of the frame, header included, in order. With ``m_axis_tready`` high
+``m_axis`` follows AXI4-Stream, and a presented beat stays unchanged until it
+transfers. ``m_axis_tdata`` lane 0 carries frame symbol ``2i`` and lane 1 symbol
+``2i + 1`` of the frame's ``i``-th beat. A delivered frame is every symbol of the
+frame, header included, in order. With ``m_axis_tready`` high
 and the egress empty, a beat is first presented right after the rising edge 532
 cycles after the edge that sampled the later of its two symbols. Frames are
 delivered in the order they arrive, and a frame is delivered whole, truncated or not
@@ -158,29 +159,36 @@ at all.
 
    * - case
      - outcome
-   * - frame not selected, invalid PLS code, or decision later than the frame's
-       first symbol at the replay output
-     - not delivered; counted in ``FRAMES_LATE`` when late
-   * - selected frame finds four frames waiting, or fewer than two free FIFO rows
+   * - frame not selected, or invalid PLS code
+     - not delivered
+   * - selected frame whose decision is presented fewer than 8 cycles before its
+       first symbol is read from the replay buffer
+     - not delivered, ``FRAMES_LATE`` counts it
+   * - selected frame finds four frames waiting (admitted, TLAST beat not yet
+       transferred), or fewer than two free FIFO rows
      - not delivered, ``FRAMES_DROPPED`` counts it
-   * - FIFO full at an even frame index ``m``
+   * - only the reserved FIFO row free at an even frame index ``m`` of an admitted
+       frame
      - symbols 0 to ``m`` delivered, the last beat has TKEEP 2'b01 and TLAST,
        ``FRAMES_TRUNCATED`` counts it and ``STATUS.OVERFLOW`` is set
    * - ``m_axis_tready`` low for up to 512 cycles at full input with every frame
+       selected
      - nothing is lost
 
 APB
 ---
 
-Every access completes in two cycles (no wait state) except for these waits, during
-which ``apb_pready`` is low:
+Every access completes in two cycles (no wait state), except in the cases below,
+where ``apb_pready`` stays low:
 
-- a write to a configuration register or to ``COMMIT`` while a commit or a reload
-  is in flight waits until it has loaded;
-- any access after ``presetn`` rises waits until the staged registers have been
+- A write to a configuration register or to ``COMMIT`` while a commit or a reload
+  is in flight waits until the core has acknowledged the load.
+- Any access after ``presetn`` rises waits until the staged registers have been
   cleared and a status copy taken after the reset has arrived, or until the core is
-  seen in reset (about 10 ``pclk`` cycles);
-- a ``COMMIT`` also waits until the core has acknowledged the link after a reset.
+  seen in reset (about 10 ``pclk`` cycles).
+- A ``COMMIT`` with bit 0 set also waits while the link to the core is down and the
+  core still runs on loaded shadow registers. This is the case after ``presetn``
+  until the core has acknowledged the link again.
 
 ``apb_pslverr`` is 1 for an address not in the table or not word aligned, a write
 to a read-only register, and a read of a core status register (offset 0x080 and
@@ -214,9 +222,10 @@ in one ``clk`` cycle, so the fields of one read belong together.
      - ``COMMIT``
      - RW
      - 0
-     - write: bit 0 commit, bit 1 (with bit 0) clear sticky status; read: bit 0 commit
-       or reload in flight, bit 1 staged registers written since the last commit, bit 2
-       the core is out of reset and waits for a commit to reload
+     - Written, bit 0 commits and bit 1 (with bit 0) clears the sticky status. Read,
+       bit 0 is a commit or reload in flight, bit 1 is staged registers written since
+       the last commit, and bit 2 is the core out of reset and waiting for a commit to
+       reload.
    * - 0x008
      - ``SOF_THRESHOLD``
      - RW
@@ -261,7 +270,7 @@ in one ``clk`` cycle, so the fields of one read belong together.
      - ``LOCK_SHIFT``
      - RW
      - 3
-     - [2:0] lock window, ``|S.im| << LOCK_SHIFT <= S.re``
+     - [2:0] lock window, ``S.re > 0`` and ``|S.im| << LOCK_SHIFT <= S.re``
    * - 0x040 to 0x05C
      - ``MASK0`` to ``MASK7``
      - RW
@@ -272,8 +281,8 @@ in one ``clk`` cycle, so the fields of one read belong together.
      - RO
      - 0
      - [1:0] sync state (0 SEARCH, 1 VERIFY, 2 LOCK), [2] a superframe start has
-       been seen, [3] lock flag of the frame at the derotator, [4] sticky overflow,
-       [5] shadow configuration loaded since core reset
+       been seen, [3] lock flag of the current or last frame at the derotator,
+       [4] sticky overflow, [5] shadow configuration loaded since core reset
    * - 0x084
      - ``SUPERFRAME``
      - RO
@@ -330,12 +339,14 @@ in one ``clk`` cycle, so the fields of one read belong together.
      - ``FREQUENCY``
      - RO
      - 0
-     - [23:0] ``F`` at the end of the last delivered frame
+     - [23:0] ``F`` at the end of the last frame that left the derotator, whether
+       or not the egress admitted it
    * - 0x0B0
      - ``GAIN``
      - RO
      - 0
-     - [11:0] ``G`` and [22:12] age at the end of the last delivered frame
+     - [11:0] ``G`` and [22:12] age at the end of the last frame that left the
+       derotator, whether or not the egress admitted it
 
 Counters wrap and are cleared only by core reset.
 
@@ -353,8 +364,9 @@ without a handshake, and the reload when ``rst_n`` ends loads those values.
 When ``rst_n`` is released, the core asks for a reload. If no staged register has
 been written since the last commit, the staged values are loaded at once. Otherwise
 the reload waits for the next ``COMMIT`` (``COMMIT`` bit 2 reads 1), so that a
-half-written configuration is never loaded. The core makes no select decision until
-the reload is done, and frames decoded before it are not selected.
+half-written configuration is never loaded. No frame is selected until the reload is
+done. Headers decoded before it are still counted and reported in ``LAST_HEADER``,
+with the selected bit 0.
 
 Outcomes where requests meet
 ----------------------------
@@ -365,21 +377,26 @@ Outcomes where requests meet
    * - requests that meet
      - outcome
    * - a commit loads in the cycle of a select decision
-     - the decision uses the old mask; the next decision uses the new one
-   * - a commit while frame sync is locked
-     - correlator settings are latched at the next predicted frame position and apply
-       to the positions after it; loop settings apply at the next frame start at the
-       derotator
+     - the decision uses the old mask, and the next decision uses the new one
+   * - a commit while frame sync is in SEARCH
+     - correlator settings apply from the cycle after the load
+   * - a commit while frame sync is in VERIFY or LOCK
+     - Correlator settings are latched at the next predicted frame position, which is
+       still judged with the old values, and apply to the positions after it.
+   * - a commit while a frame is at the derotator
+     - the frame keeps its loop settings, and the new ones apply from the next frame
+       start at the derotator
    * - two frames of one slice back to back
      - the second starts from the word that the first writes back (forwarded)
    * - context read and write-back in one cycle
      - the write goes first and the read follows one cycle later
-   * - FIFO full and an admitted frame
+   * - the FIFOs fill during an admitted frame
      - truncation at the next even frame index, as in the egress table
    * - ``rst_n`` asserted
-     - input beats are ignored, ``m_axis_tvalid`` is low, the waiting frames are
-       lost, APB status reads return ``apb_pslverr``, configuration reads and writes
-       work and a ``COMMIT`` completes at once
+     - Input beats are ignored, ``m_axis_tvalid`` is low and the waiting frames are
+       lost. Once the APB side sees the reset (within four ``pclk`` cycles of the
+       assertion), status reads return ``apb_pslverr``. Configuration reads and writes
+       work, and a ``COMMIT`` completes at once.
    * - ``rst_n`` asserted while a frame is leaving on ``m_axis``
      - ``m_axis_tvalid`` and ``m_axis_tlast`` fall with the assertion, without waiting
        for ``m_axis_tready``, so the frame ends without a TLAST beat. Beats that
@@ -387,21 +404,22 @@ Outcomes where requests meet
        waiting in the FIFOs and every descriptor are lost and never presented. The
        receiver must discard a frame that is open when ``rst_n`` is asserted.
    * - first frame delivered after ``rst_n`` rises
-     - its SOF is sampled after the release and after the reload of the shadow
-       configuration. It is delivered whole from its first symbol with its own
-       TUSER and TLAST, and it starts from its own header's ``PHI_hdr`` and ``F_hdr``
-       and from ``GAIN_INIT``, because the reset clears every slice's context. FIFOs and descriptors start empty, and the
-       frame counters start from 0.
+     - Its SOF is sampled after the release, and its select decision comes after the
+       reload of the shadow configuration. It is delivered whole from its first symbol
+       with its own TUSER and TLAST, and it starts from its own header's ``PHI_hdr``
+       and ``F_hdr`` and from ``GAIN_INIT``, because the reset clears every slice's
+       context. FIFOs and descriptors start empty, and the frame counters start from 0.
    * - first cycles after ``rst_n`` rises
-     - beats sampled at the first two rising edges are ignored, the beat at the third
-       gets index 0; a status read returns ``apb_pslverr`` until the APB side has seen
-       the release, then status from after the reset, never from before it
+     - Beats sampled at the first two rising edges are ignored, and the first kept
+       symbol from the third edge on gets index 0. A status read returns
+       ``apb_pslverr`` until the APB side has seen the release, then status from after
+       the reset, never from before it.
    * - ``presetn`` asserted
-     - the core keeps running on its shadow configuration and delivers frames; no
+     - the core keeps running on its shadow configuration and delivers frames, and no
        handshake starts or completes
    * - first access after ``presetn`` rises
-     - waits until the staged registers are cleared, then reads reset values; status
-       reads return the live status
+     - It waits until the staged registers are cleared and reads their reset values.
+       Status reads return a copy taken after the reset.
    * - ``presetn`` during a commit in flight
      - the commit is either loaded whole before the core sees the reset, or not at
        all, and a cleared staged value is never loaded. The core keeps the shadow

@@ -10,10 +10,10 @@ frame has been decided, so every delivered frame is derotated from its first sym
 
 The block is one flat level, ``tatoosh_tsa``, on IHP SG13G2. The core runs on ``clk``
 at 120 MHz (the 960 MS/s ADC clock divided by eight, 240 Msym/s). The control port is
-APB4 on ``pclk`` at 50 MHz, asynchronous to the core. The port and register level
-behaviour is in the interface specification (Tatoosh-TSA interface specification),
-and the reference model (``model/tsa_model.py``) is the executable form of the
-arithmetic defined here. Where the two disagree, this document is corrected first.
+APB4 on ``pclk`` at 50 MHz, asynchronous to the core. The behaviour at the ports and
+registers is specified in the Tatoosh-TSA interface specification. The reference
+model (``model/tsa_model.py``) is the executable form of the arithmetic defined here,
+and where the two disagree, this document is corrected first.
 
 Frame format
 ------------
@@ -53,11 +53,11 @@ Header
      - slice identifier
      - 8 bits, (128,8) biorthogonal code with pair repetition, scrambled
 
-Every header symbol is pi/2-BPSK on the axes: a header bit ``u`` at frame index ``m``
+Every header symbol is pi/2-BPSK on the axes. A header bit ``u`` at frame index ``m``
 is sent as ``(1 - 2u) * j^(m mod 2)`` times the signal amplitude. For ``m`` of 26 and
 above, ``u[m] = c[m] XOR scr[m - 26]``, where ``c`` is the code bit and ``scr`` the
 scrambling sequence. ``scr`` is the output of a 15-bit shift register ``r`` loaded
-with 15'h4A3D at ``m = 26``: each step computes ``b = r[14] XOR r[13]``, shifts
+with 15'h4A3D at ``m = 26``. Each step computes ``b = r[14] XOR r[13]``, shifts
 ``r = {r[13:0], b}`` and outputs ``b``. ``scr[0]`` is the output of the first step
 after the load.
 
@@ -93,12 +93,12 @@ Payload and pilots
 ~~~~~~~~~~~~~~~~~~
 
 Payload symbols are passed through without interpretation. Pilot symbols are
-unmodulated: each is ``+1`` on the real axis times the signal amplitude.
+unmodulated, each ``+1`` on the real axis times the signal amplitude.
 
 Data flow
 ---------
 
-Symbols enter in lanes: lane 0 carries the first symbol of a beat and lane 1 the
+Symbols enter in lanes. Lane 0 carries the first symbol of a beat and lane 1 the
 second, and each keeps its TKEEP bit. A beat with TVALID low, or with a TKEEP bit
 low, carries a hole. Holes are never symbols and never take an index. Every unit
 runs at a fixed rate of one beat per cycle, so every latency below is a fixed number
@@ -143,9 +143,9 @@ Numbers and rounding
 
 All values are two's complement unless stated. ``rnd(x, k)`` is
 ``floor((x + 2^(k-1)) / 2^k)`` (round half up), and ``sat_n(x)`` clamps ``x`` to
-``[-2^(n-1), 2^(n-1) - 1]``. Phase is 16 bits, in units of 2^-16 cycle. Carrier
-phase accumulators and frequencies are 24 bits, in units of 2^-24 cycle (per symbol
-for a frequency); their top 16 bits are the phase. Arithmetic on them is modulo 2^24.
+``[-2^(n-1), 2^(n-1) - 1]``. Phase is 16 bits, in units of 2^-16 cycle. Carrier phase
+accumulators and frequencies are 24 bits, in units of 2^-24 cycle (per symbol for a
+frequency), and their top 16 bits are the phase. Arithmetic on them is modulo 2^24.
 ``>>>`` is an arithmetic shift (floor).
 
 Sine and cosine
@@ -204,7 +204,7 @@ and ``step[k] = (2k - (N_HYP - 1)) * HYP_STEP`` is the hypothesis frequency. The
 is a function of the index alone, so a change of ``HYP_STEP`` leaves no history.
 Positions whose 26 symbols include one sampled within 64 cycles after a new
 ``HYP_STEP`` takes effect, and positions ``p < 26`` after core reset, are not
-evaluated: their ``Mbest`` is 0 and they are never peaks.
+evaluated. Their ``Mbest`` is 0, and they are never peaks.
 
 Each symbol ``y = (I, Q)`` is reduced to ``yq = (I >>> 4, Q >>> 4)`` and rotated:
 ``r = rot(yq, c(theta[k](n)))``, then ``rq = (clamp(rnd(r.re, 11), -8, 7),
@@ -252,13 +252,14 @@ Frame synchronisation
 
 A header with a valid PLS code is a decoded frame (``FRAMES_DECODED``) and goes to
 the select decision. In SEARCH, peaks are ignored from the accepted peak until its
-header's decision. The header at the ``MISS_LIMIT``-th consecutive miss is decoded like
-any flywheel header, and frame sync returns to SEARCH after its decision. In LOCK the header at the predicted
-position is decoded whatever its metric (the flywheel). A header whose PLS code is
-invalid is counted (``HEADERS_INVALID``) and dropped. In VERIFY a position below the
-threshold drops that frame and returns to SEARCH. The superframe counter increments
-at every decoded frame whose PLS code has bit 6 set, and the frame counter within the
-superframe is cleared there and incremented at every other decoded frame.
+header's decision. The header at the ``MISS_LIMIT``-th consecutive miss is decoded
+like any flywheel header, and frame sync returns to SEARCH after its decision. In
+LOCK the header at the predicted position is decoded whatever its metric (the
+flywheel). A header whose PLS code is invalid is counted (``HEADERS_INVALID``) and
+dropped. In VERIFY a position below the threshold drops that frame and returns to
+SEARCH. The superframe counter increments at every decoded frame whose PLS code has
+bit 6 set, and the frame counter within the superframe is cleared there and
+incremented at every other decoded frame.
 
 Header estimates
 ~~~~~~~~~~~~~~~~
@@ -476,18 +477,18 @@ halves of about 45 symbols 45 apart and its phase over 90:
             var(phase at c) = var(phase at e) + (c - e)^2 var(f)
 
 Frequencies are in radians per symbol and phases in radians. The 4-bit correlator
-symbols raise the first estimate's standard deviations by about 8%. A field of
-either biorthogonal code is decoded wrongly roughly when the phase error at its
-centre passes 67 degrees, where the phase ramp across the field lets another
-codeword overtake the sent one. Its error rate is then close to ``2 Q(67 / sigma_c)``, where ``sigma_c``
-is the rms phase error at its centre in degrees. This matches the simulated PLS code
-rates from 6 to 12 dB within 30%. The PLS code (centre 57.5) is decoded with the
-first estimate and sets the floor. The identifier (centre 153.5) is decoded with the
-second, and its rms phase error of 6.7 degrees at 10 dB puts its rate far below that
-of the PLS code. With the first estimate alone the error would be 58 degrees, and
-21% of identifiers would be wrong. Noise alone would cause negligible errors,
-because the union bound over the minimum distances of 32 symbols (PLS code) and 64
-symbols (identifier) lies below 10^-100 at the floor.
+symbols raise the first estimate's standard deviations by about 8%. A field of either
+biorthogonal code is decoded wrongly roughly when the phase error at its centre
+passes 67 degrees, where the phase ramp across the field lets another codeword
+overtake the sent one. Its error rate is then close to ``2 Q(67 / sigma_c)``, where
+``sigma_c`` is the rms phase error at its centre in degrees. This matches the
+simulated PLS code rates from 6 to 12 dB within 30%. The PLS code (centre 57.5) is
+decoded with the first estimate and sets the floor. The identifier (centre 153.5) is
+decoded with the second, and its rms phase error of 6.7 degrees at 10 dB puts its
+rate far below that of the PLS code. With the first estimate alone the error would be
+58 degrees, and 21% of identifiers would be wrong. Noise alone would cause negligible
+errors, because the union bound over the minimum distances of 32 symbols (PLS code)
+and 64 symbols (identifier) lies below 10^-100 at the floor.
 
 The SOF is missed when the metric falls below the threshold. At 10 dB the metric at
 offsets close to a hypothesis, the weakest case, averages 5,530 with a standard
@@ -565,13 +566,13 @@ The replay buffer delays every beat by 511 cycles of the SRAM. A selected frame 
 derotated from its first symbol when that symbol leaves the replay buffer. The
 context read and the start values need 8 cycles, so a selected frame whose decision
 is presented fewer than 8 cycles before its first symbol is read from the replay
-buffer is late: it is not delivered and is counted in ``FRAMES_LATE``. A selected
-decision that arrives while another selected frame still waits for its first
-symbol, or whose first symbol lies inside the frame being derotated, is not
-delivered and not counted; frame synchronisation never produces one. The header of a frame at full input density takes 109 cycles,
-and its first symbol leaves the replay buffer 512 cycles after it is sampled, so the
-header may take at most 512 - 64 - 109 = 339 cycles more than at full density
-before a frame becomes late.
+buffer is late. It is not delivered and is counted in ``FRAMES_LATE``. A selected
+decision that arrives while another selected frame still waits for its first symbol,
+or whose first symbol lies inside the frame being derotated, is not delivered and not
+counted, and frame synchronisation never produces one. The header of a frame at full
+input density takes 109 cycles, and its first symbol leaves the replay buffer 512
+cycles after it is sampled, so the header may take at most 512 - 64 - 109 = 339
+cycles more than at full density before a frame becomes late.
 
 Carrier state
 ~~~~~~~~~~~~~
@@ -624,7 +625,7 @@ Loops
 
 A frame has a header block, frame indices 182 to 217, and one pilot block after
 every 16th slot that is not the last. Each block has 36 symbols with known
-references: ``(1 - 2u[m]) * j^(m mod 2)`` in the header block and ``+1`` for pilots.
+references, ``(1 - 2u[m]) * j^(m mod 2)`` in the header block and ``+1`` for pilots.
 At the end of block ``b`` (last index ``e``), with ``z`` the delivered symbols:
 
 .. code-block:: text
@@ -636,7 +637,7 @@ At the end of block ``b`` (last index ``e``), with ``z`` the delivered symbols:
    G    = clamp(G + rnd((36 * TARGET - S.re) * KA, 16), 0, 4095)
 
 ``KP``, ``KF`` and ``KA`` are unsigned 16-bit loop gains. The new ``F`` and ``G``, and
-the added phase, apply from frame index ``e + 64``: ``ACC(e + 64)`` is the old
+the added phase, apply from frame index ``e + 64``. ``ACC(e + 64)`` is the old
 ``ACC(e + 63) + F_old`` plus the phase step, and ``F_new`` is used from there on. The
 64-symbol delay covers the loop arithmetic (at least 32 cycles). Every pilot block
 is followed by at least one slot, so every update lands inside its frame.
@@ -781,14 +782,14 @@ The context SRAM (256x64, single port) holds one word per slice:
    * - 63 to 40
      - frequency ``F``
    * - 39 to 24
-     - phase, referred to ``T``: ``(ACC_end - F * T_end)[23:8]``
+     - phase referred to ``T``, ``(ACC_end - F * T_end)[23:8]``
    * - 23 to 12
      - gain ``G``
    * - 11
-     - frequency flag: the frame locked at its header block and had ``S.re`` > 0 at
-       its last block
+     - frequency flag, set when the frame locked at its header block and had
+       ``S.re`` > 0 at its last block
    * - 10 to 0
-     - age: 0 if the frame ended unlocked, else the stored age plus 1 (saturating at
+     - age, 0 if the frame ended unlocked, else the stored age plus 1 (saturating at
        2047), or 1 if the slice had no valid word
 
 ``ACC_end`` is the accumulator after the frame's last symbol and ``T_end`` the index
@@ -910,7 +911,7 @@ effect as follows:
    * - ``MASK``
      - at the next select decision
    * - ``SOF_THRESHOLD``, ``HYP_STEP``, ``SYNC_CTRL``
-     - at once while frame sync is in SEARCH; otherwise they are latched at the next
+     - At once while frame sync is in SEARCH. Otherwise they are latched at the next
        predicted frame position, which is still judged with the old values, and apply
        to the positions after it
    * - ``KP``, ``KF``, ``KA``, ``TARGET``, ``GAIN_INIT``, ``LOCK_SHIFT``
@@ -921,35 +922,36 @@ threshold or step can always be corrected while nothing is detected.
 
 Both handshakes stop while either side recovers from its reset, and the core loads
 and captures status only after it has seen the APB side close and reopen the link
-since its own reset. Each reset resets only its own domain. Its state is synchronized into the other
-domain, which ignores the reset domain's handshake while that state is set and takes
-the other side's toggle as its new baseline when it clears, so a reset never looks
-like a request. The staged registers and the request toggle are cleared on ``pclk``
-only after the core has acknowledged the APB reset and blocked loads, so a load can
-never sample them while they change. A reset of the core alone reloads every shadow
-register from the staged registers once it ends, and holds select decisions until
-then; if software has written a staged register since the last commit, the reload
-waits for the next commit so that no half-written configuration is loaded. The
-interface specification gives every outcome at the ports.
+since its own reset. Each reset resets only its own domain. Its state is synchronized
+into the other domain, which ignores the reset domain's handshake while that state is
+set and takes the other side's toggle as its new baseline when it clears, so a reset
+never looks like a request. The staged registers and the request toggle are cleared
+on ``pclk`` only after the core has acknowledged the APB reset and blocked loads, so
+a load can never sample them while they change. A reset of the core alone reloads
+every shadow register from the staged registers once it ends, and no frame is
+selected until then. If software has written a staged register since the last commit,
+the reload waits for the next commit, so that no half-written configuration is
+loaded. The interface specification gives every outcome at the ports.
 
 Test
 ----
 
-All flip-flops are scan flip-flops in nine chains: eight on ``clk`` (``scan_in[7:0]``
+All flip-flops are scan flip-flops in nine chains, eight on ``clk`` (``scan_in[7:0]``
 to ``scan_out[7:0]``) and one on ``pclk`` (``scan_in[8]`` to ``scan_out[8]``), so no
 chain mixes clocks. In mode ``shift`` both clocks run at 25 MHz, ``test_mode`` and
-``scan_en`` are 1, the reset synchronizers pass the reset ports straight through,
-and every SRAM's memory enables are held off. Clock gates (``sg13g2_slgcp_1``, test
+``scan_en`` are 1, the reset synchronizers pass the reset ports straight through, and
+every SRAM's memory enables are held off. Clock gates (``sg13g2_slgcp_1``, test
 enable from ``scan_en``) sit on the correlator delay lines, the transform registers,
-the loop state and the APB configuration, status and read-data banks. No chain ends on a synchronizer's
-first stage.
+the loop state and the APB configuration, status and read-data banks. No chain ends
+on a synchronizer's first stage.
 
 Unit boundaries
 ---------------
 
-Every signal below is a flip-flop output of the sending unit and belongs to ``clk``.
-Lane ``l`` is 0 or 1, and ``j`` is 0 or 1 for the two correlator positions of a
-cycle, in index order.
+Every signal below belongs to ``clk`` and is a flip-flop output of the sending unit,
+except ``replay_out_keep``, which is the captured keep bit gated by a register that
+marks rows written since reset. Lane ``l`` is 0 or 1, ``j`` is 0 or 1 for the two
+correlator positions of a cycle in index order, and ``k`` is the hypothesis.
 
 Input fan-out
 ~~~~~~~~~~~~~
@@ -972,6 +974,39 @@ three destinations do not share a driver.
    * - ``rotator_index``, ``header_index``
      - 24
      - index ``T`` of the first symbol held by the beat
+
+Rotator to correlator
+~~~~~~~~~~~~~~~~~~~~~
+
+``tsa_hyp_rotator`` sends each beat to ``tsa_correlator`` as two symbol slots. The
+newer slot holds the later kept symbol of the beat (lane 1 when it is kept), and the
+older slot holds lane 0 when the beat has two symbols. The shift controls arrive as
+registered copies (``rotated_two``), and each slot has its own blanking flag and
+phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``rotated_new[k]``, ``rotated_old[k]``
+     - 8 (``N_HYP`` of them)
+     - ``rq`` of the slot's symbol under hypothesis ``k``, ``{im, re}`` of 4 bits each
+   * - ``rotated_any``
+     - 1
+     - the beat holds at least one symbol
+   * - ``rotated_two``
+     - ``26 * N_HYP + 3``
+     - copies of "the beat holds two symbols", one per group of delay-line registers
+   * - ``rotated_blank_new``, ``rotated_blank_old``
+     - 1
+     - the position that ends at the slot's symbol is blanked (after a ``HYP_STEP``
+       change or core reset)
+   * - ``rotated_start_new``, ``rotated_start_old``
+     - 16
+     - ``HYP_STEP * p`` for the position ``p`` that ends at the slot's symbol, from
+       which ``theta_ref`` is formed
 
 Correlator positions
 ~~~~~~~~~~~~~~~~~~~~
@@ -1007,23 +1042,121 @@ Correlator positions
      - ``theta_ref`` of the best hypothesis
 
 The record of position ``p`` is written at the eighth edge after the edge that
-samples symbol ``p + 26``, and ``tsa_header_collect`` relies on that latency
-(its parameter ``POSITION_LATENCY``). Slot 0 is always filled first. A blanked
-position reports metric 0, no peak and hypothesis 0. Between the rotator and the
-correlator, ``rotated_new`` and ``rotated_old`` carry the reduced symbols of each
-hypothesis for the two lanes, with their own registered copies of the shift
-controls (``rotated_two``), the blanking flags and the phase of each lane's symbol.
+samples symbol ``p + 26``, and ``tsa_header_collect`` relies on that latency (its
+parameter ``POSITION_LATENCY``). Slot 0 is always filled first. A blanked position
+reports metric 0, no peak and hypothesis 0.
 
-``tsa_frame_sync`` drives the active correlator settings ``active_sof_threshold``
-(21 bits) and ``active_hyp_step`` (16 bits), which follow the shadow registers under
-the rule of the configuration table, and hands each accepted position to
-``tsa_header_collect`` as a candidate (``candidate_*``). The collector registers the
-candidate once more on arrival, because frame sync is placed away from it, and loads
-the operands of ``D`` into its multiplier registers as the candidate arrives. The collector streams pair sums and differences
-(``pair_*``) to ``tsa_slice_decoder``, with the frame's ``PHI_hdr``, ``F_hdr`` and
-position. The decoder returns the PLS code (``pls_*``) 31 cycles after header symbol
-89 is sampled, to frame sync, which predicts the next position from it, and to the
-collector, which forms the second estimate from it.
+Frame sync
+~~~~~~~~~~
+
+``tsa_frame_sync`` drives the active settings, which follow the shadow registers
+under the rule of the configuration table, and hands each accepted position to
+``tsa_header_collect`` as a candidate. The collector registers the candidate once
+more on arrival, because frame sync is placed away from it, and loads the operands
+of ``D`` into its multiplier registers as the candidate arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``active_sof_threshold``
+     - 21
+     - ``SOF_THRESHOLD`` in force at the correlator
+   * - ``active_hyp_step``
+     - 16
+     - ``HYP_STEP`` in force at the rotator
+   * - ``active_max_slots``
+     - 8
+     - ``MAX_SLOTS`` in force when the header was accepted, which judges its PLS code
+       in ``tsa_slice_decoder``
+   * - ``candidate_valid``
+     - 1
+     - one-cycle strobe, a position is accepted
+   * - ``candidate_index``
+     - 24
+     - ``p``
+   * - ``candidate_hyp``
+     - 2
+     - best hypothesis ``k``
+   * - ``candidate_step``
+     - 16
+     - the ``HYP_STEP`` that rotated the position's symbols (the previous one for 64
+       cycles after a change)
+   * - ``candidate_s0_re``, ``candidate_s0_im``, ``candidate_s1_re``, ``candidate_s1_im``
+     - 8
+     - ``S0`` and ``S1`` of the best hypothesis
+   * - ``candidate_theta``
+     - 16
+     - ``theta_ref``
+
+Header collector and slice decoder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tsa_header_collect`` streams the pair sums and differences of the header to
+``tsa_slice_decoder``, with the frame's ``PHI_hdr``, ``F_hdr`` and position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``pair_valid``
+     - 1
+     - a pair is present
+   * - ``pair_index``
+     - 7
+     - pair ``i`` of the header, 0 to 31 for the PLS code and 32 to 95 for the slice
+       identifier
+   * - ``pair_sum``, ``pair_difference``
+     - 9, 9
+     - ``e[i]`` and ``o[i]``, signed
+   * - ``header_last_sampled``
+     - 1
+     - one-cycle strobe, one edge after the edge that samples header symbol 217
+   * - ``header_position``
+     - 24
+     - ``T_f``, the accepted position ``p``
+   * - ``header_phase``
+     - 24
+     - ``PHI_hdr``
+   * - ``header_frequency``
+     - 24
+     - ``F_hdr``, and ``F_acq`` until the second estimate is formed
+
+The decoder returns the PLS code 31 cycles after header symbol 89 is sampled. Frame
+sync predicts the next position from it, and the collector forms the second estimate
+from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``pls_done``
+     - 1
+     - one-cycle strobe, the PLS code is decoded (to frame sync and the collector)
+   * - ``pls_valid``
+     - 1
+     - the PLS code is valid against ``active_max_slots`` (to frame sync)
+   * - ``pls_code``
+     - 7
+     - the decoded PLS code (bit 6 to frame sync, every bit to the collector)
+   * - ``pls_length``
+     - 13
+     - ``N`` in symbols (to frame sync)
+   * - ``pls_magnitude``
+     - 14
+     - ``|W|`` of the winning PLS code term less ``pls_code[5]``, loaded with
+       ``pls_done`` (to the collector, which adds ``pls_code[5]`` back in
+       ``H1.re + H2.re``)
+   * - ``header_done``
+     - 1
+     - one-cycle strobe of every decoded header, one cycle before its select decision
+       or its invalid-header event (to frame sync, which then takes SEARCH peaks again)
 
 Decision
 ~~~~~~~~
@@ -1055,12 +1188,96 @@ Decision
      - 24, 24
      - ``PHI_hdr`` and ``F_hdr``
 
+Replay output
+~~~~~~~~~~~~~
+
+``tsa_replay`` drives the beat read 511 cycles after it was written, from the capture
+registers beside the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``replay_out_data``
+     - 48
+     - the delayed beat, port packing (to ``tsa_carrier``)
+   * - ``replay_out_keep``
+     - 2
+     - lane holds a symbol, 0 for rows not written since reset (to ``tsa_loops``)
+
+Context port
+~~~~~~~~~~~~
+
+``tsa_loops`` reads and writes the context store through ``tsa_context``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``context_request``
+     - 1
+     - one-cycle strobe, read for a select decision that the loops take
+   * - ``context_slice``
+     - 8
+     - slice to read
+   * - ``writeback_valid``
+     - 1
+     - one-cycle strobe, write of a context word
+   * - ``writeback_slice``
+     - 8
+     - slice to write
+   * - ``writeback_word``
+     - 64
+     - context word, fields as in the context store table
+   * - ``context_ready``
+     - 1
+     - the result of the latest request is present (from ``tsa_context``)
+   * - ``context_valid``
+     - 1
+     - the slice has a word written since core reset, or a write-back of that slice
+       has been forwarded (from ``tsa_context``)
+   * - ``context_word``
+     - 64
+     - stored or forwarded word (from ``tsa_context``)
+
+Loops to carrier
+~~~~~~~~~~~~~~~~
+
+``tsa_loops`` drives these two cycles after the replay read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``carrier_phase[l]``
+     - 16
+     - ``ph`` of the lane's symbol
+   * - ``carrier_index[l]``
+     - 6
+     - copy of the table index for the cosine table
+   * - ``carrier_gain[l]``
+     - 12
+     - ``G``
+   * - ``carrier_valid[l]``, ``carrier_first[l]``, ``carrier_last[l]``, ``carrier_odd[l]``
+     - 1
+     - frame flags of the lane
+   * - ``carrier_user``
+     - 15
+     - ``{PLS code, slice identifier}``, changed only at a frame start
+
 Derotated symbols
 ~~~~~~~~~~~~~~~~~
 
 ``tsa_carrier`` drives one lane record a cycle to ``tsa_egress``, registered 14 cycles
 after the replay read, so that the egress write register is the 15th stage and the
-FIFO write the 16th.
+FIFO write the 16th. ``symbol_data`` also goes back to ``tsa_loops``, which forms the
+block sums ``S`` from it.
 
 .. list-table::
    :header-rows: 1
@@ -1081,32 +1298,24 @@ FIFO write the 16th.
      - 15
      - ``{PLS code, slice identifier}`` of the symbol's frame
 
-Loops to carrier
-~~~~~~~~~~~~~~~~
-
-``tsa_loops`` drives, two cycles after the replay read, ``carrier_phase`` (16 bits a
-lane), ``carrier_index`` (a copy of the table index for the cosine table, 6 bits a
-lane), ``carrier_gain`` (12 bits a lane), ``carrier_valid``, ``carrier_first``,
-``carrier_last`` and ``carrier_odd`` (a bit a lane), and ``carrier_user`` (15 bits,
-changed only at a frame start).
-
 Configuration and status
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tsa_apb_regs`` drives the shadow registers as ``config_<name>`` (for example
-``config_sof_threshold``, ``config_mask``), ``config_load`` (one cycle, when the shadows
-change), ``config_clear_sticky`` (with ``config_load``) and ``config_loaded`` (a load
-has happened since core reset). ``config_load`` is high in the first cycle in which
-the shadows hold the new values. It takes live status from the units:
-``status_sync_state``, ``status_superframe_seen``, ``status_superframe_count``,
-``status_superframe_frame``, ``status_carrier_lock``, ``status_overflow``,
-``status_last_code``, ``status_last_slice``, ``status_last_selected``,
-``status_decision_latency``, ``status_relock``, ``status_phase_error``,
-``status_frequency``, ``status_gain``, ``status_age``, and one-cycle events
-``event_decoded``, ``event_delivered``, ``event_dropped``, ``event_truncated``,
-``event_invalid``, ``event_late`` and ``event_decision`` (with
-``status_decision_latency``), from which it keeps the counters and the largest
-latency.
+``config_sof_threshold``, ``config_mask``). It also drives ``config_load``, which is
+high for one cycle, the first in which the shadows hold the new values,
+``config_clear_sticky`` with it (to ``tsa_egress``), and ``config_loaded``, which is
+set once a load has happened since core reset (to ``tsa_slice_decoder``).
+
+It takes live status from the units as ``status_sync_state``,
+``status_superframe_seen``, ``status_superframe_count``, ``status_superframe_frame``,
+``status_carrier_lock``, ``status_overflow``, ``status_last_code``,
+``status_last_slice``, ``status_last_selected``, ``status_decision_latency``,
+``status_relock``, ``status_phase_error``, ``status_frequency``, ``status_gain`` and
+``status_age``. The one-cycle events ``event_decoded``, ``event_delivered``,
+``event_dropped``, ``event_truncated``, ``event_invalid``, ``event_late`` and
+``event_decision`` (with ``status_decision_latency``) feed the counters and the
+largest latency, which are kept in ``tsa_apb_regs``.
 
 Floorplan
 ---------
@@ -1159,7 +1368,7 @@ the south edge between the macro pairs.
 The correlator, the largest unit, fills the west half of the middle band. Frame sync,
 the header collector, the slice decoder, the context controller and the loops sit in
 the centre below the context SRAM. The derotation pipeline runs east between the two
-macro pairs. Only the ``pclk`` side of the APB block sits in the northeast; its core
+macro pairs. Only the ``pclk`` side of the APB block sits in the northeast. Its core
 side sits in the centre beside its consumers, so that no ``clk`` sink lies in the far
 corner. Its registers are held there by an exclusive fence, 1.5:1 and sized for them
 at half density, centred at half the core width and 55% of its height.
@@ -1190,15 +1399,16 @@ fast corners with 50 ps. ``pclk`` is 20 ns with 600 ps of setup uncertainty. In 
    * - register to SRAM input, hold
      - the SRAMs need up to 1.03 ns of hold on data and 0.85 ns on address at the slow
        corner, more than a register's clock-to-output, so hold buffers are placed on
-       those inputs; an early SRAM clock tap reduces them
+       those inputs, and an early SRAM clock tap reduces them
    * - ``s_axis`` input, 3.3 ns after the clock
      - 8.333 - 3.3 - 0.25 = 4.8 ns before derates, straight into the input register
    * - ``m_axis`` output, 4.2 ns before the clock
      - 8.333 - 4.2 - 0.25 = 3.9 ns from the output register's clock
    * - APB, 9 ns each way on 20 ns
-     - 20 - 9 - 0.6 = 10.4 ns; ``apb_prdata`` is a multiplexer of registers
+     - 20 - 9 - 0.6 = 10.4 ns for the address decode and the read multiplexer, and
+       ``apb_prdata`` leaves from a register
    * - ``clk`` and ``pclk`` crossings
-     - bounded to 8.333 ns with hold cut; the commit toggle passes three stages, so
+     - Bounded to 8.333 ns with hold cut. The commit toggle passes three stages, so
        the held data is stable for at least two ``clk`` periods before it is loaded
 
 The clock tree is designed rather than stock. The kit's fanout limit of 8 binds clock
