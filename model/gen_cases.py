@@ -744,6 +744,16 @@ def checkpoint(case, frame, offset=340):
         at += 8
 
 
+def relock_symbols(sums, lock_shift, flip=0):
+    """RELOCK symbols of a frame from its block sums, with the bits in flip inverted in every |S.im|."""
+    relock, lock = None, False
+    for start, real, imag in sums:
+        lock = real > 0 and ((abs(imag) ^ flip) << lock_shift) <= real
+        if lock and relock is None:
+            relock = start + tm.PILOT_LENGTH
+    return relock if lock else 0xFFFF
+
+
 def relock_read(case, frame):
     case.read("RELOCK", at=int(frame["lines"][-1]) + 800)["op"] = OP_RELOCK
 
@@ -815,11 +825,23 @@ def case_relock(case, coverage):
     visit((a, SHORTEST), (b, one_pilot_shortest), (c, SHORTEST), (d, one_pilot_longest),
           (e, one_pilot_longest), (f, SHORTEST), (g, one_pilot_shortest), (h, SHORTEST))
 
+    # The carriers of four slices drift between visits. Their revisits start from the stored frequency and
+    # reach the header block about 6.7 degrees off, inside the 7.1-degree lock window by less than 1024 in
+    # |S.im|, so bit 10 of |S.im| decides whether RELOCK reads 218 or 0xFFFF.
+    drift = 9.3e-5
+    for slice_id, sign in ((a, 1), (b, -1), (c, 1), (d, -1)):
+        case.carriers[slice_id][0] += sign * drift
+    visit((a, SHORTEST), (b, SHORTEST), (c, SHORTEST), (d, SHORTEST))
+
     # Reject the case when no restored word has its two flags apart, because the run could then not tell
     # the frequency flag from the lock flag.
     case.requirements.append((lambda receiver: any(
         frame["restored"] and frame["restored"]["frequency_flag"] != (frame["restored"]["age"] > 0)
         for frame in case.delivered), "no restored word has a frequency flag apart from its lock flag"))
+    shift = tm.RESET_CONFIG["lock_shift"]
+    case.requirements.append((lambda receiver: any(
+        frame["relock"] and relock_symbols(frame["record"]["sums"], shift, 1 << 10) != frame["relock"]["symbols"]
+        for frame in case.delivered), "no RELOCK reading depends on bit 10 of |S.im|"))
     case.finish()
 
 

@@ -349,6 +349,7 @@ def run_carrier(i_in, q_in, code, slice_id, phase, frequency, gain, config):
     relock = None
     header_lock = False
     positive = False
+    sums = []
     blocks = frame_blocks(code, slice_id)
     segment_start = 0
     for block_index in range(len(blocks) + 1):
@@ -365,6 +366,7 @@ def run_carrier(i_in, q_in, code, slice_id, phase, frequency, gain, config):
         block = slice(start, start + PILOT_LENGTH)
         sum_re = int(np.sum(zr[block] * ref_re + zi[block] * ref_im))
         sum_im = int(np.sum(zi[block] * ref_re - zr[block] * ref_im))
+        sums.append((start, sum_re, sum_im))
         lock = sum_re > 0 and (abs(sum_im) << config["lock_shift"]) <= sum_re
         if lock and relock is None:
             relock = start + PILOT_LENGTH
@@ -375,7 +377,8 @@ def run_carrier(i_in, q_in, code, slice_id, phase, frequency, gain, config):
         frequency = (frequency + rnd(sum_im * config["kf"], 10)) & MASK24
         gain = min(max(gain + rnd((PILOT_LENGTH * config["target"] - sum_re) * config["ka"], 16), 0), 4095)
     return zr, zi, {"accumulator": accumulator, "frequency": frequency, "gain": gain,
-                    "lock": lock, "relock": relock, "frequency_flag": header_lock and positive}
+                    "lock": lock, "relock": relock, "frequency_flag": header_lock and positive,
+                    "sums": sums}
 
 
 def frame_start(word, header_phase, header_frequency, gain_init):
