@@ -35,11 +35,11 @@ module tsa_header_collect #(
 
     // The beat holding symbol p + 26 reaches the first tap exactly when PH(26) is
     // ready: the position record comes POSITION_LATENCY cycles after that beat is
-    // sampled, and the two candidate registers, D, the CORDICs and the start
-    // values take 11 more. An identifier symbol reaches the second tap 23 cycles
+    // sampled, and the two candidate registers, D and its register, the CORDICs
+    // and the start values take 12 more. An identifier symbol reaches the second tap 23 cycles
     // later, when P(90) is ready after symbol 89 has passed the first tap: the PLS
     // code takes 12 cycles, the H sums 2, the CORDICs 7, F_hdr 1 and P(90) 1.
-    localparam int FIRST_TAP = POSITION_LATENCY + 11;
+    localparam int FIRST_TAP = POSITION_LATENCY + 12;
     localparam int SECOND_TAP = FIRST_TAP + 23;
 
     localparam logic [25:0] SOF_PATTERN = 26'h18D2E82;
@@ -55,11 +55,16 @@ module tsa_header_collect #(
     logic signed [7:0]  candidate_s1_im_local;
     logic [15:0]        candidate_theta_local;
 
+    // the CORDICs load one cycle after D, from its register
+    logic               candidate_ready;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             candidate_valid_local <= 1'b0;
+            candidate_ready <= 1'b0;
         end else begin
             candidate_valid_local <= candidate_valid;
+            candidate_ready <= candidate_valid_local;
         end
     end
 
@@ -210,7 +215,7 @@ module tsa_header_collect #(
         end
     end
 
-    // first estimate after the candidate cycle: cycles 0 to 6 run both CORDICs,
+    // first estimate after the load cycle: cycles 0 to 6 run both CORDICs,
     // cycle 7 gives F_acq and PH(26), cycle 8 gives PH(0)
     logic       setup_active;
     logic [3:0] setup_step;
@@ -219,7 +224,7 @@ module tsa_header_collect #(
         if (!rst_n) begin
             setup_active <= 1'b0;
             setup_step <= 4'd0;
-        end else if (candidate_valid_local) begin
+        end else if (candidate_ready) begin
             setup_active <= 1'b1;
             setup_step <= 4'd0;
         end else if (setup_active) begin
@@ -292,6 +297,7 @@ module tsa_header_collect #(
     logic        stream_identifier;
     logic [8:0]  stream_base;
     logic [23:0] stream_phase;
+    logic [23:0] stream_phase_ahead;
     logic [14:0] scrambler;
     logic [31:0] tap_data;
     logic [1:0]  tap_keep;
@@ -321,7 +327,7 @@ module tsa_header_collect #(
     assign active0 = stream_active & tap_keep[0] & (offset0 >= field_first) & (offset0 <= field_last);
     assign active1 = stream_active & tap_keep[1] & (offset1 >= field_first) & (offset1 <= field_last);
     assign stream_end = (active0 & (offset0 == field_last)) | (active1 & (offset1 == field_last));
-    assign phase1 = 16'((active0 ? stream_phase + header_frequency : stream_phase) >> 8);
+    assign phase1 = 16'((active0 ? stream_phase_ahead : stream_phase) >> 8);
     assign scramble0 = scrambler[14] ^ scrambler[13];
     assign scramble1 = active0 ? scrambler[13] ^ scrambler[12] : scramble0;
 
@@ -352,7 +358,7 @@ module tsa_header_collect #(
             rotate_coefficient[0] <= {candidate_s0_re, candidate_s0_im};
             rotate_coefficient[1] <= {candidate_s0_re, ~candidate_s0_im};
             rotate_offset[0] <= 17'sd0;
-            rotate_offset[1] <= 17'(candidate_s1_re);
+            rotate_offset[1] <= 17'sd0;
         end else begin
             rotate_data[0] <= tap_data[15:0];
             rotate_data[1] <= tap_data[31:16];
@@ -380,7 +386,9 @@ module tsa_header_collect #(
 
     // S2: I * CR + Q * CI + 128 per lane and its quadrature; in the candidate
     // cycle the same multipliers give D = S1 * conj(S0), with S1.re * -S0.im
-    // written as S1.re * ~S0.im + S1.re to keep an adder out of the operand path
+    // written as S1.re * ~S0.im + S1.re to keep an adder out of the operand path.
+    // The S1.re term is added behind the product register, so that both lanes
+    // add only a constant offset in the multiplier.
     logic signed [16:0] multiply_result [2];
     logic signed [16:0] product_sum [2];
     logic signed [16:0] quadrature_sum [2];
@@ -726,10 +734,10 @@ module tsa_header_collect #(
 
     assign sum_re = 9'(candidate_s0_re_local) + 9'(candidate_s1_re_local);
     assign sum_im = 9'(candidate_s0_im_local) + 9'(candidate_s1_im_local);
-    assign phase_load = candidate_valid_local | estimate_load;
-    assign phase_load_x = candidate_valid_local ? 16'(sum_re) : 16'(first_re);
-    assign phase_load_y = candidate_valid_local ? 16'(sum_im) : 16'(first_im);
-    assign phase_load_angle = candidate_valid_local ? 18'sd0 : -18'(mean_first);
+    assign phase_load = candidate_ready | estimate_load;
+    assign phase_load_x = candidate_ready ? 16'(sum_re) : 16'(first_re);
+    assign phase_load_y = candidate_ready ? 16'(sum_im) : 16'(first_im);
+    assign phase_load_angle = candidate_ready ? 18'sd0 : -18'(mean_first);
 
     // its scaled angle serves only the second estimate, 1456 * (b1 + mean), so 28 bits hold it
     tsa_header_angle #(
@@ -739,7 +747,7 @@ module tsa_header_collect #(
         .clk         (clk),
         .rst_n       (rst_n),
         .load        (phase_load),
-        .load_second (~candidate_valid_local),
+        .load_second (~candidate_ready),
         .load_x      (phase_load_x),
         .load_y      (phase_load_y),
         .load_angle  (phase_load_angle),
@@ -760,11 +768,11 @@ module tsa_header_collect #(
     logic [31:0]        frequency_scaled;
     logic               frequency_negated;
 
-    assign frequency_load = candidate_valid_local | estimate_load;
-    assign frequency_load_x = candidate_valid_local ? multiply_result[0] : 17'(second_re);
-    assign frequency_load_y = candidate_valid_local ? multiply_result[1] : 17'(second_im);
-    assign frequency_load_angle = candidate_valid_local ? 18'sd0 : -18'(mean_second);
-    assign frequency_load_scaled = candidate_valid_local ? 32'd128 : {header_frequency, 8'd128};
+    assign frequency_load = candidate_ready | estimate_load;
+    assign frequency_load_x = candidate_ready ? product_sum[0] : 17'(second_re);
+    assign frequency_load_y = candidate_ready ? product_sum[1] + 17'(candidate_s1_re_local) : 17'(second_im);
+    assign frequency_load_angle = candidate_ready ? 18'sd0 : -18'(mean_second);
+    assign frequency_load_scaled = candidate_ready ? 32'd128 : {header_frequency, 8'd128};
 
     tsa_header_angle #(
         .WIDTH (17)
@@ -772,7 +780,7 @@ module tsa_header_collect #(
         .clk         (clk),
         .rst_n       (rst_n),
         .load        (frequency_load),
-        .load_second (~candidate_valid_local),
+        .load_second (~candidate_ready),
         .load_x      (frequency_load_x),
         .load_y      (frequency_load_y),
         .load_angle  (frequency_load_angle),
@@ -789,6 +797,7 @@ module tsa_header_collect #(
     logic               fine_wrap;
     logic signed [24:0] fine_frequency;
     logic signed [24:0] start_phase;
+    logic signed [24:0] start_phase_ahead;
     logic [23:0]        start_frequency;
 
     assign fine_wrap = frequency_negated & frequency_angle[15];
@@ -797,6 +806,11 @@ module tsa_header_collect #(
                        + (fine_frequency <<< 3) + (fine_frequency <<< 1) + fine_frequency
                        - (fine_wrap ? 25'sd1288960 : 25'sd0);
     assign start_frequency = {hyp_step, 8'd0} + frequency_scaled[31:8] - (fine_wrap ? 24'd1290496 : 24'd0);
+
+    // PH(26) + F_acq in the same form, 29 * f24 with twice the frequency terms
+    assign start_phase_ahead = {phase_base, 9'd0} + {phase_angle[15:0], 9'd0} + (fine_frequency <<< 4)
+                             + (fine_frequency <<< 3) + (fine_frequency <<< 2) + fine_frequency + {hyp_step, 9'd0}
+                             - (fine_wrap ? 25'sd3869952 : 25'sd0);
 
     // F_hdr = F_acq + rnd(1456 * d, 8), where d = b2 - b1 taken as signed, so
     // 1456 * 65536 is taken off or put back when b2 - b1 leaves that range; the
@@ -874,6 +888,23 @@ module tsa_header_collect #(
             stream_identifier <= 1'b1;
         end else if (stream_end) begin
             stream_active <= 1'b0;
+        end
+    end
+
+    // The phase of the next symbol is kept in a register of its own beside the
+    // stream phase, so that no adder lies ahead of the lane-1 coefficient table.
+    always_ff @(posedge clk) begin
+        if (stream_start) begin
+            stream_phase_ahead <= start_phase_ahead[24:1];
+        end else if (identifier_start) begin
+            stream_phase_ahead <= identifier_base + (header_frequency << 5) + (header_frequency << 3)
+                                + (header_frequency << 2) + (header_frequency << 1);
+        end else begin
+            case (advance)
+                2'd1:    stream_phase_ahead <= stream_phase_ahead + header_frequency;
+                2'd2:    stream_phase_ahead <= stream_phase_ahead + (header_frequency << 1);
+                default: stream_phase_ahead <= stream_phase_ahead;
+            endcase
         end
     end
 
