@@ -117,7 +117,7 @@ run that covers it. Bench runs are named by their plusargs.
      - The PLS code is decoded first with the SOF estimate. A second estimate over the
        90 known symbols (the SOF and the PLS code, modulated again from the decoded
        code) gives the phase and frequency for the identifier and for the frame start.
-       The decision comes 59 cycles after the last header symbol. The header decode is
+       The decision comes 60 cycles after the last header symbol. The header decode is
        supported from 10 dB Es/N0, with a header error rate of 5.1e-4 there.
      - bench ``test=header_noise`` (50 headers at 10 dB across the acquisition range and
        every phase quadrant, TUSER against what was sent)

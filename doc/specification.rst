@@ -369,10 +369,10 @@ Decision timing
 ~~~~~~~~~~~~~~~
 
 The header collector delays the input beats in a line of registers with two taps.
-A PLS symbol reaches the rotation from the first tap 19 cycles after it is sampled,
-and an identifier symbol from the second tap 42 cycles after. Each step below
+A PLS symbol reaches the rotation from the first tap 20 cycles after it is sampled,
+and an identifier symbol from the second tap 43 cycles after. Each step below
 therefore runs a fixed number of cycles after the symbol that it waits for, and the
-decision comes 59 cycles after header symbol 217 is sampled, whatever the holes.
+decision comes 60 cycles after header symbol 217 is sampled, whatever the holes.
 Symbol 90 cannot be sampled before symbol 89, so the second estimate is ready
 whenever symbol 90 reaches the second tap. The PLS stream leaves the first tap 23
 cycles before the identifier stream can reach the second, so both share the rotation
@@ -390,51 +390,54 @@ and the transform engine.
    * - candidate in frame sync, then in the collector
      - ``p + 26``
      - 9, 10
-   * - ``D`` and ``S0 + S1``
+   * - ``D``
      - ``p + 26``
      - 11
+   * - CORDIC start values from ``D`` and ``S0 + S1``
+     - ``p + 26``
+     - 12
    * - ``aD`` and ``aS``, two CORDIC steps a cycle
      - ``p + 26``
-     - 12 to 18
+     - 13 to 19
    * - ``F_acq`` and ``PH(26)`` for the PLS stream
      - ``p + 26``
-     - 19
+     - 20
    * - PLS symbol at the first tap
      - that symbol
-     - 19
+     - 20
    * - rotation, pair, inner transform
      - 89
-     - 20 to 23
+     - 21 to 24
    * - four outer rows, maximum search
      - 89
-     - 24 to 30
+     - 25 to 31
    * - PLS code
      - 89
-     - 31
+     - 32
    * - ``H1`` and ``H2``, two adder stages
      - 89
-     - 32, 33
+     - 33, 34
    * - ``angle(H1)`` and ``angle(H2)``, two CORDIC steps a cycle
      - 89
-     - 34 to 40
+     - 35 to 41
    * - ``d``, ``nu`` and ``F_hdr``
      - 89
-     - 41
+     - 42
    * - ``P(90)`` for the identifier stream
      - 89
-     - 42
+     - 43
    * - identifier symbol at the second tap
      - that symbol
-     - 42
+     - 43
    * - rotation, pair, inner transform
      - 217
-     - 43 to 46
+     - 44 to 47
    * - eight outer rows, maximum search
      - 217
-     - 47 to 57
+     - 48 to 58
    * - slice identifier, then the select decision
      - 217
-     - 58, 59
+     - 59, 60
 
 The 26 SOF symbols are held as reduced symbols when symbol 26 reaches the first tap,
 and are rotated one a cycle on their own multipliers once ``PH(0)`` is known. Their
@@ -443,7 +446,10 @@ start negation into their first step. Those of the second estimate start from th
 mean of ``err`` and carry 1456 times their angle alongside, as the first estimate
 carries 5041 times ``aD``, so that ``nu`` needs no multiplier after them. The first
 estimate's CORDICs finish before the second estimate's start, so the same units can
-serve both. The 64-cycle bound leaves 5 cycles of margin.
+serve both. ``D`` is registered before the CORDICs take it, because the product and the
+start value's zero test do not fit one cycle together, and the next symbol's stream
+phase is kept in a register of its own, so that no adder lies ahead of the
+coefficient table of lane 1. The 64-cycle bound leaves 4 cycles of margin.
 
 Header decode floor
 ~~~~~~~~~~~~~~~~~~~
