@@ -1333,7 +1333,10 @@ The core is 2455.68 x 1534.68 um (1.600:1) and the die 2475.84 x 1557.36 um
 (3,855,773 um2), with a margin of 21 sites on each side and 3 rows at the bottom
 and top. The Makefile sets these sizes (``CORE_WIDTH``, ``CORE_HEIGHT``), so the
 floorplan no longer derives the outline from the cell area, and the floorplan
-check holds the core and die to them.
+check holds the core and die to them. The second header estimate (review case C1)
+added about 15,000 cells after the freeze, which takes the same outline to 62.3% at
+the floorplan (run r11). Global routing took it without overflow, and the floorplan
+check accepts 53% to 64.5%.
 
 .. list-table::
    :header-rows: 1

@@ -69,9 +69,10 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-# 54% sized the outline at rtl freeze; later rtl changes move it inside the fixed outline
-check [expr {$utilization >= 53.0 && $utilization <= 62.0}] \
-    [format "utilization at floorplan %.2f %% (54 %% at rtl freeze, 53 to 62 %% in the fixed outline)" $utilization]
+# 54% sized the outline at rtl freeze, and the second header estimate took it to 62.3%, which global
+# routing took without overflow (runs r10 and r11); the bound leaves about two points above that
+check [expr {$utilization >= 53.0 && $utilization <= 64.5}] \
+    [format "utilization at floorplan %.2f %% (54 %% at rtl freeze, 53 to 64.5 %% in the fixed outline)" $utilization]
 
 # macros, found by master and name
 proc macro {master pattern} {
