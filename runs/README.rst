@@ -2,6 +2,8 @@ Runs
 ====
 
 Every run below was made with ``make`` from the commit named, at ``THREADS`` 6 to 12.
+The records of runs r01 to r07 are kept for their diagnosis, and their commits
+predate the outline fixed at RTL freeze.
 Timing is at the slow corner with scan flip-flops, 5% derates and 250 ps of setup
 uncertainty; hold is at the fast corner. Figures marked sign-off come from the
 sign-off command on extracted parasitics; the others are the flow's own reports. The
@@ -92,3 +94,30 @@ picture``).
      - none
      - 0 from the router; sign-off DRC not run, LVS pass
      - 59% routed, core 3.769 mm2
+   * - r09
+     - ``c9859fa``
+     - repair stage, lost with its machine
+     - -0.507 at global route
+     - 
+     - 
+     - none
+     - not run
+     - 
+   * - r10
+     - ``f68665e``
+     - detailed routing, stopped
+     - -1.854 at global route
+     - -57.1
+     - -0.022 at global route
+     - none
+     - not run
+     - 61.98% at the floorplan
+   * - r11
+     - ``cefae7b``
+     - clock tree, stopped
+     - -0.095 at placement
+     - -0.135
+     - 
+     - not routed
+     - not run
+     - 62.33% at the floorplan
