@@ -2,8 +2,7 @@ Runs
 ====
 
 Every run below was made with ``make`` from the commit named, at ``THREADS`` 6 to 12.
-The records of runs r01 to r07 are kept for their diagnosis, and their commits
-predate the outline fixed at RTL freeze.
+Runs r01 to r08 predate the outline fixed at RTL freeze, from r08's floorplan.
 Timing is at the slow corner with scan flip-flops, 5% derates and 250 ps of setup
 uncertainty; hold is at the fast corner. Figures marked sign-off come from the
 sign-off command on extracted parasitics; the others are the flow's own reports. The
