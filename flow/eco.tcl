@@ -142,6 +142,29 @@ if {[llength $fixed_nets] > 0} {
 # slow corner and takes off at the fast one.
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
+
+# repair_timing leaves recovery paths alone, and repair_design splits the reset trees with its smallest
+# buffers, which reached the far registers 0.87 ns late in run r12. Every buffer or inverter on a recovery
+# path within 0.1 ns of failing is given its stronger cell.
+set recovery_drivers [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -path_group asynchronous -group_path_count 5000 \
+        -endpoint_path_count 1 -slack_max 0.1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[dict exists $stronger $master]} {
+            dict set recovery_drivers [get_full_name $cell] $master
+        }
+    }
+}
+dict for {name master} $recovery_drivers {
+    replace_cell [get_cells $name] [dict get $stronger $master]
+}
+puts "eco: [dict size $recovery_drivers] buffers on recovery paths made stronger"
 repair_timing -hold -hold_margin 0.08 -max_utilization 70
 if {[llength $fixed_nets] > 0} {
     unset_dont_touch $fixed_nets
