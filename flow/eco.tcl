@@ -140,7 +140,12 @@ if {[llength $fixed_nets] > 0} {
 # Nets that the repair touches are estimated from global routes, which detailed routes outgrow, so the
 # limits are met with a margin. Setup and hold keep margins for the capacitance that sign-off adds at the
 # slow corner and takes off at the fast one.
+# repair_design splits long nets with its smallest buffers, and one of them in the core reset tree (a buf_1
+# on 0.29 pF with 1.8 ns of slew) left recovery 0.87 ns short in run r12, where repair_timing does not look
+set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+set_dont_use $small_buffers
 repair_design -slew_margin 15 -cap_margin 15
+unset_dont_use $small_buffers
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
 
 # repair_timing leaves recovery paths alone, and repair_design splits the reset trees with its smallest
