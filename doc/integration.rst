@@ -10,19 +10,26 @@ macros. The core runs on ``clk`` at 120 MHz and the APB on ``pclk`` at 50 MHz,
 asynchronous to each other. Function, ports and registers are defined in the
 Tatoosh-TSA specification and the Tatoosh-TSA interface specification.
 
-Every figure below names the run that gave it. Run r08 (commit ``0e96054``) is the
-routed database that the views are built from. It is not signed off, because its
-sign-off run left 13 slew and 5 capacitance pins open and did not run DRC. Figures at
-the fast corner are estimates, for the reason given under Views.
+Every figure below names the run that gave it. Run r12 (commit ``e6d0f01``, ``make
+signoff`` from a clean checkout) is the routed database that the views are built from.
+It is not signed off. At the flow's own extraction its final report shows a recovery
+slack of -0.874 ns on the core reset tree, which the repair stage addresses from
+commit ``602a702`` (run r13), and a setup slack of -0.51 ns in the header collector's CORDIC
+step (``u_header_collect.u_phase_angle.x[14]``). Its clock tree also misses the skew
+limit, as given under Clocks and resets. The sign-off verdict of r12 will be added
+from its run. Until then, figures that only the sign-off run gives (slack per
+interface, mean clock arrivals, skew at the port registers, IR drop and power) are
+those of run r08 (commit ``0e96054``) and are marked r08. Figures at the fast corner
+are estimates, for the reason given under Views.
 
 Outline and pins
 ----------------
 
 The die is 2475.84 x 1557.36 um with the long side east-west. The core is 2455.68 x
 1534.68 um, inset by 10.08 um at the west and east edges and by 11.34 um at the south
-and north edges (r08). Pin positions below are the pin centres, measured from the
+and north edges (r12). Pin positions below are the pin centres, measured from the
 die's southwest corner along the edge (y on the west and east edges, x on the north and
-south edges), as read from the LEF of r08.
+south edges), as read from the LEF of r12.
 
 .. list-table::
    :header-rows: 1
@@ -71,9 +78,11 @@ south edges), as read from the LEF of r08.
      - 75.6 per supply
 
 Signal pins are 0.20 um wide and reach 0.72 um into the die, at a pitch of two
-routing tracks of their layer. The LEF check of r08 found the size equal to the die,
-230 pins for the 230 ports of the database, every signal pin with the layer and shape
-that the database holds, and every interface on the edge and layer of the table.
+routing tracks of their layer. In the LEF of r12 every pin on the west and east edges
+is on Metal3 and every pin on the north and south edges on Metal4. The LEF check of
+r12 found the size equal to the die, 230 pins for the 230 ports of the database, every
+signal pin with the layer and shape that the database holds, and every interface on
+the edge and layer of the table.
 
 The abstract obstructs Metal1 to TopMetal1 over the whole die, so chip routing may
 cross the block only on TopMetal2, which the block leaves free. Place each instance
@@ -81,16 +90,16 @@ with its west edge facing its front end and its east edge facing the demapper. T
 ``clk`` pin sits near the southwest corner, so the divider beside the ADC interface
 can reach it with a short wire.
 
-Input capacitance in the slow Liberty view is at most 0.031 pF on a signal pin
-(``m_axis_tready``) and 0.019 pF on ``clk``, but 0.103 pF on ``pclk`` and 0.111 pF on
-``test_mode`` (r08).
+Input capacitance in the slow Liberty view is at most 0.030 pF on a signal pin
+(``m_axis_tready``) and 0.019 pF on ``clk``, but 0.158 pF on ``pclk`` and 0.058 pF on
+``test_mode`` (r12).
 
 Clocks and resets
 -----------------
 
 The clock figures are below. Insertion is the late arrival at the latest
-of all 11,759 ``clk`` sinks, SRAM clock pins included, measured from the ``clk`` pin by
-``scripts/check_clock_tree.tcl`` (``make check-clock``) on the r08 database. The mean
+of all 14,093 ``clk`` sinks, SRAM clock pins included, measured from the ``clk`` pin by
+``scripts/check_clock_tree.tcl`` (``make check-clock``) on the r12 database. The mean
 arrivals are midway between early and late, as the port budgets count them.
 
 .. list-table::
@@ -101,58 +110,65 @@ arrivals are midway between early and late, as the port budgets count them.
      - fast corner (estimate)
      - run
    * - insertion, nominal RC
-     - 2.192
+     - 2.560
      - not measured
-     - r08, ``make check-clock``
+     - r12, ``make check-clock`` on ``6_final.spef``
    * - insertion, maximum or minimum RC
-     - 2.304
-     - 1.141
-     - r08, ``check_clock_tree.tcl`` on the slow or fast SPEF of the views, with that
-       corner's cell and SRAM Liberty
+     - 2.690
+     - 1.343
+     - r12, ``make check-clock`` on ``6_final_slow.spef``, and ``check_clock_tree.tcl``
+       on the fast SPEF of the views with the fast cell and SRAM Liberty given in
+       ``SLOW_CELL_LIB`` and ``SLOW_MACRO_LIBS``
    * - skew over all sinks, nominal RC
-     - 0.348
+     - 0.629
      - not measured
-     - r08, ``make check-clock``
+     - r12, ``make check-clock`` on ``6_final.spef``
    * - skew over all sinks, maximum or minimum RC
-     - 0.391
-     - 0.264
-     - r08, as above
+     - 0.686
+     - 0.439
+     - r12, as above
    * - mean arrival over all ``clk`` registers
      - 1.965
      - 0.916
      - r08 sign-off (``clock_arrival``)
    * - mean arrival at the 150 symbol input registers
-     - 1.998
-     - 0.957
-     - r08, ``views_func.txt``
+     - 2.098
+     - 1.016
+     - r12, ``views_func.txt``
    * - mean arrival at the 76 registers behind ``m_axis_tready``
-     - 1.937
-     - 0.897
-     - r08, ``views_func.txt``
+     - 2.213
+     - 1.005
+     - r12, ``views_func.txt``
    * - mean arrival at the 66 egress output registers
-     - 1.936
-     - 0.897
-     - r08, ``views_func.txt``
+     - 2.226
+     - 1.012
+     - r12, ``views_func.txt``
    * - clock tree path of ``clk`` in the Liberty views, min to max
-     - 1.723 to 2.139
-     - 0.784 to 1.067
-     - r08 views
+     - 1.764 to 2.507
+     - 0.801 to 1.259
+     - r12 views
    * - mean arrival over all ``pclk`` registers
      - 1.401
      - 0.607
      - r08 sign-off (``clock_arrival``)
    * - mean arrival at the 417 APB input registers
-     - 1.284
-     - 0.552
-     - r08, ``views_func.txt``
+     - 1.333
+     - 0.574
+     - r12, ``views_func.txt``
    * - mean arrival at the 34 APB output registers
-     - 1.376
-     - 0.595
-     - r08, ``views_func.txt``
+     - 1.418
+     - 0.630
+     - r12, ``views_func.txt``
    * - clock tree path of ``pclk`` in the Liberty views, min to max
-     - 1.024 to 1.440
-     - 0.463 to 0.672
-     - r08 views
+     - 0.934 to 1.417
+     - 0.425 to 0.674
+     - r12 views
+
+The skew of r12 exceeds the specification's limit of 0.6 ns at the slow corner, at
+nominal and at maximum RC, so ``make check-clock`` fails on the r12 database. The
+earliest sink (2.004 ns at maximum RC) and the latest (2.690 ns) are both registers of
+``u_slice_decoder.sum_rows``, and the flow's final report shows the same spread below
+the row gate (``u_slice_decoder.u_row_gate``, 1,920 sinks).
 
 The port registers of each clock lie within 0.194 ns (``clk``) and 0.196 ns (``pclk``)
 of the clock's mean at the slow corner (r08 sign-off, limits 0.5 and 0.6 ns).
@@ -169,8 +185,9 @@ sign-off). A launch that comes earlier uses up its hold slack (0.086 ns at the f
 corner, r08 sign-off) plus the front end's minimum clock-to-output, which the
 constraints take as zero. The demapper's registers on ``m_axis`` must be clocked the
 same way, and there the setup slack of ``m_axis_tready`` is the smaller margin (0.581
-ns at the slow corner, r08 sign-off). The block's own insertion stays below the cap of 2.7 ns
-that matches the front end's launch registers (2.304 ns at maximum RC, r08).
+ns at the slow corner, r08 sign-off). The block's own insertion stays below the cap of
+2.7 ns that matches the front end's launch registers, but only by 10 ps (2.690 ns at
+maximum RC, r12).
 
 ``pclk`` comes from the chip's APB clock at 50 MHz and needs no relation to ``clk``,
 since every crossing is synchronized inside the block. Its budgets count from the mean
@@ -219,10 +236,11 @@ the APB. Because the minimum external delays are zero, an input meets hold when 
 hold plus the hold uncertainty of 0.05 ns is at most the mean arrival, and an output
 when its minimum clock-to-output exceeds the mean arrival by at least 0.05 ns.
 
-The table gives the worst pin of each interface in the Liberty views of r08 (outputs
+The table gives the worst pin of each interface in the Liberty views of r12 (outputs
 loaded with 0.025 pF on ``m_axis`` and 0.015 pF on APB, as in the constraints) and the
 worst slack of the same ports in the r08 sign-off run, which includes derates,
-uncertainty and the budgets.
+uncertainty and the budgets. The slacks of the r12 sign-off run will replace the last
+column.
 
 .. list-table::
    :header-rows: 1
@@ -234,42 +252,49 @@ uncertainty and the budgets.
      - r08 sign-off slack (ns), setup at slow, hold at fast
    * - ``s_axis`` inputs
      - 3.3 ns input delay
-     - setup 0.304, hold 1.120
-     - setup -0.091, hold 0.682
+     - setup 0.303, hold 1.088
+     - setup -0.120, hold 0.693
      - 2.312, 0.086
    * - ``m_axis_tready``
      - 4.2 ns input delay
-     - setup 1.093, hold 1.233
-     - setup 0.275, hold 0.635
+     - setup 0.907, hold 0.845
+     - setup 0.263, hold 0.459
      - 0.581, 0.157
    * - ``m_axis`` outputs
      - 4.2 ns output delay
-     - clock-to-output 2.988, minimum 2.584
-     - clock-to-output 1.300, minimum 1.172
+     - clock-to-output 3.820, minimum 2.868
+     - clock-to-output 1.696, minimum 1.259
      - 2.901, 0.156
    * - APB inputs
      - 9 ns input delay
-     - setup 6.893, hold 0.170
-     - setup 2.241, hold 0.191
+     - setup 6.439, hold 0.029
+     - setup 2.043, hold 0.154
      - 1.910, 0.236
    * - APB outputs
      - 9 ns output delay
-     - clock-to-output 2.412, minimum 1.781
-     - clock-to-output 0.981, minimum 0.787
+     - clock-to-output 2.700, minimum 2.281
+     - clock-to-output 1.117, minimum 0.974
      - 9.205, 0.151
 
-The worst pins in the views are ``s_axis_tdata[4]`` (setup), ``s_axis_tdata[9]`` and
-``s_axis_tdata[7]`` (hold), ``m_axis_tuser[7]`` and ``m_axis_tdata[16]``,
-``apb_paddr[9]``, ``apb_pwdata[1]``, ``apb_prdata[5]`` and ``apb_prdata[31]``. For
-example, the symbol input at the slow corner needs 0.304 + 1.965 = 2.269 ns of the
-4.783 ns, which leaves 2.514 ns before derates against the 2.312 ns that sign-off
-finds with them.
+The worst pins in the r12 views are ``s_axis_tdata[47]`` (setup) and
+``s_axis_tdata[4]`` (hold), ``m_axis_tdata[4]`` (clock-to-output) and
+``m_axis_tuser[12]`` (minimum), ``apb_paddr[2]`` (setup) and ``apb_pstrb[0]`` (hold),
+and ``apb_prdata[19]`` (clock-to-output) and ``apb_prdata[27]`` (minimum, slow) or
+``apb_prdata[20]`` (minimum, fast). For example, the symbol input at the slow corner
+needs 0.303 ns of setup (r12) plus the mean ``clk`` arrival of 1.965 ns (r08), so
+2.268 ns of the 4.783 ns, which leaves 2.515 ns before derates. The r08 sign-off run
+found 2.312 ns with them on its own database. The sum will be taken again with the
+mean arrival from the r12 sign-off run.
 
 The views are characterised from the kit's cell Liberty (revision 0.1.4), which the
-flow reads. The r08 sign-off run read the OpenROAD platform's copies of the same
-libraries (revision 0.1.3), whose cell delays on the worst path are 3 to 6% lower. On the r08 views the worst
-internal setup slack is therefore 0.047 ns at the slow corner, where sign-off finds
-0.361 ns on the same path (``views_func.txt``), and the views are the more pessimistic.
+flow reads. The sign-off command reads the OpenROAD platform's copies of the same
+libraries (revision 0.1.3), whose cell delays on the worst path of r08 are 3 to 6%
+lower. On the r12 views the worst internal setup slack at the slow corner is -0.874 ns,
+the recovery check from ``u_core_reset_sync.stage2_reg`` to
+``u_apb_regs.config_kp[1]_reg`` (``views_func.txt``), the same figure as the flow's
+final report. The sign-off figure for that path will follow from the r12 run. On the
+r08 views the worst internal setup slack was 0.047 ns, where sign-off found 0.361 ns
+on the same path, so the views were the more pessimistic.
 
 Power
 -----
@@ -306,33 +331,36 @@ the north edge.
 
    * - chain
      - clock
-     - flip-flops (r08)
+     - flip-flops (r12)
      - ports
-   * - 0 and 4
+   * - 0, 2, 4 and 6
      - ``clk``
-     - 1,468 each
+     - 1,760 each
      - ``scan_in[k]`` to ``scan_out[k]``
-   * - 1, 2, 3, 5, 6 and 7
+   * - 1, 3, 5 and 7
      - ``clk``
-     - 1,469 each
+     - 1,761 each
      - ``scan_in[k]`` to ``scan_out[k]``
    * - 8
      - ``pclk``
      - 680
      - ``scan_in[8]`` to ``scan_out[8]``
 
-The lengths are those stitched by ``flow/scan_chains.tcl`` in r08, 12,430 flip-flops in
-all, and ``make check-scan`` traced the same lengths in the r08 netlist and shifted
-13,006 bits through the nine chains intact at 25 MHz.
+The lengths are those stitched by ``flow/scan_chains.tcl`` in r12, 14,764 flip-flops in
+all, which are every flip-flop of the r12 netlist (14,633 ``sg13g2_sdfrbpq_1`` and 131
+``sg13g2_sdfrbpq_2``). ``make check-scan`` has not yet run on the r12 netlist, because
+``make signoff`` runs it after the sign-off command. On r08 it traced the stitched
+lengths in the netlist and shifted 13,006 bits through the nine chains intact at
+25 MHz.
 
 To shift, drive ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and ``presetn`` high,
 and run ``clk`` and ``pclk`` at 25 MHz (40 ns). ``test_mode`` makes the two reset
 synchronizers pass the reset pins straight to the flip-flops, so the resets must stay
 inactive while the chains shift. ``scan_en`` selects the scan input of every
-flip-flop, enables the 69 clock gates (``sg13g2_slgcp_1``) through their test enable
-and holds the memory enables of every SRAM off. The ``shift`` constraints allow 10 ns
-of input and output delay on the chain ports against the mean arrival of each chain's
-clock. In mode ``func`` both ``test_mode`` and ``scan_en`` must be low.
+flip-flop, enables the 69 clock gates (``sg13g2_slgcp_1``, r12) through their test
+enable and holds the memory enables of every SRAM off. The ``shift`` constraints allow
+10 ns of input and output delay on the chain ports against the mean arrival of each
+chain's clock. In mode ``func`` both ``test_mode`` and ``scan_en`` must be low.
 
 The SRAMs' BIST ports are tied inactive inside the wrappers
 (``rtl/tsa_sram_1p_256x64.sv`` and ``rtl/tsa_sram_2p_512x32.sv``), with every BIST
@@ -411,7 +439,7 @@ resistances are set as sign-off sets them (``Cont`` 22.0 ohm, ``Via1`` to ``Via4
 20.0 ohm, ``TopVia1`` 4.0 ohm, ``TopVia2`` 2.2 ohm). That extraction is the typical
 SPEF. The slow and fast SPEF hold the same values under a ``*C_UNIT`` of 1.12 PF and
 0.88 PF, which is how sign-off takes the capacitance at maximum and minimum RC. For
-r08 the three files match those of the sign-off run apart from their date line.
+r12 the three files match those of the sign-off run apart from their date line.
 
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session of its
 own, from the final database, that corner's cell and SRAM Liberty and that corner's
@@ -423,10 +451,11 @@ mixed view or on the same Liberty set and is marked as an estimate.
 
 The SDC files are written by ``write_sdc`` after the flow's constraints are read on the
 final database with the slow and fast SPEF. The port delays therefore refer to fixed
-register clock pins (``u_carrier.g_lane[0].cosine_magnitude[8]_reg/CLK`` for ``clk``
-and ``u_apb_regs.prdata_q[10]_reg/CLK`` for ``pclk`` at r08), chosen nearest the mean
-clock arrival at both corners. A last line sets on-chip-variation analysis, which
-``write_sdc`` leaves out and which the 5% early and late derates need.
+register clock pins (``u_loops.retire_acc[19]_reg/CLK`` for ``clk`` and
+``u_apb_regs.g_staged[5].g_lane[0].g_used.g_bit[1].g_flop.stored_reg/CLK`` for ``pclk``
+at r12), chosen nearest the mean clock arrival at both corners. A last line sets
+on-chip-variation analysis, which ``write_sdc`` leaves out and which the 5% early and
+late derates need.
 
 Limits of the views
 -------------------
@@ -443,14 +472,16 @@ The views leave out the following.
   not appear in the models.
 
 Both netlists hold every instance of the layout, filler and antenna cells included
-(245,484 at r08). The netlist with supply pins links with warnings (STA-0201) that the
+(253,774 at r12). The netlist with supply pins links with warnings (STA-0201) that the
 supply pins of filler and antenna cells are not found, and the timer ignores those
 pins. The first 1,000 warnings, which are all that the tool prints, name only such
 cells.
 
-The following was not run on r08.
+The following was not run on r12.
 
-- DRC was left out of the sign-off run.
+- The sign-off run of r12 has given no figure yet, so the figures that only it gives
+  are quoted from r08. Its verdict, DRC and LVS included, will be added from its run.
+- ``make check-scan`` has not traced or shifted the r12 netlist.
 - The Liberty views were read back and one arc of each interface reported, but no
   chip-level timing was run with them against the block's netlist and SPEF.
 - Insertion delay and skew were not measured at the fast corner with nominal RC.
