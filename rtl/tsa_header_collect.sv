@@ -345,7 +345,7 @@ module tsa_header_collect #(
     logic [15:0]        rotate_data [2];
     logic [15:0]        rotate_coefficient [2];
     logic [15:0]        rotate_quadrature [2];
-    logic signed [16:0] rotate_offset [2];
+    logic signed [16:0] rotate_offset;
     logic [1:0]         rotate_active;
     logic signed [11:0] rotate_error [2];
     logic [1:0]         rotate_half;
@@ -357,15 +357,13 @@ module tsa_header_collect #(
             rotate_data[1] <= {candidate_s1_re, candidate_s1_im};
             rotate_coefficient[0] <= {candidate_s0_re, candidate_s0_im};
             rotate_coefficient[1] <= {candidate_s0_re, ~candidate_s0_im};
-            rotate_offset[0] <= 17'sd0;
-            rotate_offset[1] <= 17'sd0;
+            rotate_offset <= 17'sd0;
         end else begin
             rotate_data[0] <= tap_data[15:0];
             rotate_data[1] <= tap_data[31:16];
             rotate_coefficient[0] <= coarse_table(coarse0);
             rotate_coefficient[1] <= coarse_table(coarse1);
-            rotate_offset[0] <= 17'sd128;
-            rotate_offset[1] <= 17'sd128;
+            rotate_offset <= 17'sd128;
         end
         rotate_quadrature[0] <= coarse_table(quadrature0);
         rotate_quadrature[1] <= coarse_table(quadrature1);
@@ -387,8 +385,9 @@ module tsa_header_collect #(
     // S2: I * CR + Q * CI + 128 per lane and its quadrature; in the candidate
     // cycle the same multipliers give D = S1 * conj(S0), with S1.re * -S0.im
     // written as S1.re * ~S0.im + S1.re to keep an adder out of the operand path.
-    // The S1.re term is added behind the product register, so that both lanes
-    // add only a constant offset in the multiplier.
+    // The S1.re term is added behind the product register, so both lanes share
+    // one offset register, 0 in the candidate cycle and the rounding constant
+    // otherwise. Two equal registers would be merged by synthesis.
     logic signed [16:0] multiply_result [2];
     logic signed [16:0] product_sum [2];
     logic signed [16:0] quadrature_sum [2];
@@ -396,7 +395,7 @@ module tsa_header_collect #(
 
     always_comb begin
         for (int l = 0; l < 2; l++) begin
-            multiply_result[l] = rotate_product(rotate_data[l], rotate_coefficient[l], rotate_offset[l]);
+            multiply_result[l] = rotate_product(rotate_data[l], rotate_coefficient[l], rotate_offset);
         end
     end
 
