@@ -82,7 +82,7 @@ $(error the input stamps could not be written in $(STAMP_DIR))
 endif
 in = $(addprefix $(STAMP_DIR)/,$(1))
 
-.PHONY: cts global_route detail_route eco finish gds views picture
+.PHONY: cts global_route detail_route eco recovery finish gds views picture
 .PHONY: synth scan floorplan pdn global_place place ci-place check-floorplan check-floorplan-bad early clean-flow script
 .DEFAULT_GOAL := place
 
@@ -115,6 +115,7 @@ cts: $(FLOW_DIR)/4_1_cts.odb
 global_route: $(FLOW_DIR)/5_1_global_route.odb
 detail_route: $(FLOW_DIR)/5_2_detail_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
+recovery: $(FLOW_DIR)/5_4_recovery.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -133,7 +134,13 @@ $(FLOW_DIR)/5_3_eco_start.spef: $(call in,flow/eco_extract.tcl flow/setup.tcl fl
 $(FLOW_DIR)/5_3_eco.odb: $(call in,flow/eco.tcl flow/routing.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC)) $(FLOW_DIR)/5_3_eco_start.spef
 	$(call run_stage,5_3_eco,$(OPENROAD) flow/eco.tcl)
 
-$(FLOW_DIR)/6_final.odb: $(call in,flow/finish.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC)) $(FLOW_DIR)/5_3_eco.odb
+$(FLOW_DIR)/5_4_recovery_start.spef: $(call in,flow/eco_extract.tcl flow/setup.tcl flow/repair.tcl) $(FLOW_DIR)/5_3_eco.odb
+	$(call run_stage,5_4_recovery_extract,env EXTRACT_FROM=5_3_eco EXTRACT_FOR=5_4_recovery $(OPENROAD) flow/eco_extract.tcl)
+
+$(FLOW_DIR)/5_4_recovery.odb: $(call in,flow/eco_recovery.tcl flow/routing.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC)) $(FLOW_DIR)/5_4_recovery_start.spef
+	$(call run_stage,5_4_recovery,$(OPENROAD) flow/eco_recovery.tcl)
+
+$(FLOW_DIR)/6_final.odb: $(call in,flow/finish.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC)) $(FLOW_DIR)/5_4_recovery.odb
 	$(call run_stage,6_final,$(OPENROAD) flow/finish.tcl)
 
 $(FLOW_DIR)/6_final.gds: $(call in,flow/stream.py) $(FLOW_DIR)/6_final.odb

@@ -140,36 +140,8 @@ if {[llength $fixed_nets] > 0} {
 # Nets that the repair touches are estimated from global routes, which detailed routes outgrow, so the
 # limits are met with a margin. Setup and hold keep margins for the capacitance that sign-off adds at the
 # slow corner and takes off at the fast one.
-# repair_design splits long nets with its smallest buffers, and one of them in the core reset tree (a buf_1
-# on 0.29 pF with 1.8 ns of slew) left recovery 0.87 ns short in run r12, where repair_timing does not look
-set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
-set_dont_use $small_buffers
 repair_design -slew_margin 15 -cap_margin 15
-unset_dont_use $small_buffers
 repair_timing -setup -setup_margin 0.15 -repair_tns 100 -max_utilization 70
-
-# repair_timing leaves recovery paths alone, and repair_design splits the reset trees with its smallest
-# buffers, which reached the far registers 0.87 ns late in run r12. Every buffer or inverter on a recovery
-# path within 0.1 ns of failing is given its stronger cell.
-set recovery_drivers [dict create]
-foreach path [find_timing_paths -path_delay max -corner slow -path_group asynchronous -group_path_count 5000 \
-        -endpoint_path_count 1 -slack_max 0.1] {
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-            continue
-        }
-        set cell [get_cells -of_objects $pin]
-        set master [get_property $cell ref_name]
-        if {[dict exists $stronger $master]} {
-            dict set recovery_drivers [get_full_name $cell] $master
-        }
-    }
-}
-dict for {name master} $recovery_drivers {
-    replace_cell [get_cells $name] [dict get $stronger $master]
-}
-puts "eco: [dict size $recovery_drivers] buffers on recovery paths made stronger"
 repair_timing -hold -hold_margin 0.08 -max_utilization 70
 if {[llength $fixed_nets] > 0} {
     unset_dont_touch $fixed_nets

@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/timing_reports.tcl
 source flow/repair.tcl
 
-read_db $::env(FLOW_DIR)/5_3_eco.odb
+read_db $::env(FLOW_DIR)/5_4_recovery.odb
 source $::env(RC_SETTINGS)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)

@@ -1,0 +1,112 @@
+source flow/setup.tcl
+source flow/timing_reports.tcl
+source flow/repair.tcl
+source flow/routing.tcl
+
+read_db $::env(FLOW_DIR)/5_3_eco.odb
+source $::env(RC_SETTINGS)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+set_routing_settings
+
+separate_net_names
+
+# The repair stage's repair_design splits long nets with small buffers, whose slew shows only once routed,
+# and repair_timing leaves recovery paths alone, so the reset trees are sized here on the parasitics of the
+# repaired and routed design, at sign-off's slow-corner capacitance.
+read_spef $::env(FLOW_DIR)/5_4_recovery_margin.spef -corner slow
+set block [ord::get_db_block]
+
+utl::redirectFileBegin $::env(REPORT_DIR)/recovery_before.txt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_unit_slack slow
+utl::redirectFileEnd
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Buffers and inverters on recovery paths within 0.1 ns of failing get the stronger cell of their function,
+# and so do the single-strength cells on the 20 worst failing setup paths.
+set stronger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+    sg13g2_inv_1 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16}
+set single [dict create]
+foreach cell [get_lib_cells */sg13g2_*_1] {
+    set name [get_name $cell]
+    if {[regexp {^(sg13g2_\w+)_1$} $name -> base] && ![string match sg13g2_sdf* $name]
+        && [llength [get_lib_cells -quiet */${base}_2]] > 0} {
+        dict set single $name ${base}_2
+    }
+}
+
+proc stronger_drivers {group cells count slack} {
+    set found [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -path_group $group -group_path_count $count \
+            -endpoint_path_count 1 -slack_max $slack] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell] == 0} {
+                continue
+            }
+            set master [get_property $cell ref_name]
+            if {[dict exists $cells $master]} {
+                dict set found [get_full_name $cell] [dict get $cells $master]
+            }
+        }
+    }
+    return $found
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    set changes [dict merge [stronger_drivers asynchronous $stronger 5000 0.1] [stronger_drivers clk $single 20 0.0]]
+    if {[dict size $changes] == 0} {
+        break
+    }
+    dict for {name master} $changes {
+        replace_cell [get_cells $name] $master
+    }
+    puts "recovery: round $round, [dict size $changes] cells made stronger"
+}
+
+global_connect
+detailed_placement
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getId] $net
+            }
+        }
+    }
+}
+set rerouted 0
+dict for {id net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+puts "recovery: [dict size $touched] nets touched, $rerouted routed nets to route again"
+
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/recovery_congestion.rpt
+
+route_with_fill recovery_route
+
+write_db $::env(FLOW_DIR)/5_4_recovery.odb
