@@ -28,22 +28,7 @@ report_unit_slack slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 utl::redirectFileEnd
 
-# cells and net connections as routed, to find the nets whose pins the repair moves or changes
-proc net_pins {net} {
-    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    return [lsort [concat $pins [lmap term [$net getBTerms] {$term getName}]]]
-}
-
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        dict set connections [$net getName] [net_pins $net]
-    }
-}
+set snapshot [routed_snapshot $block]
 
 # nets over a slew or capacitance limit on the extracted parasitics, read before anything estimates them
 proc electrical_violators {} {
@@ -181,33 +166,8 @@ puts "eco: $scan_delays delay cells at the chain inputs"
 global_connect
 detailed_placement
 
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getId] $net
-            }
-        }
-    }
-}
-# a buffer put into a routed net leaves the old wire on a net with other pins
-foreach net [$block getNets] {
-    if {[dict exists $connections [$net getName]] && [dict get $connections [$net getName]] ne [net_pins $net]} {
-        dict set touched [$net getId] $net
-    }
-}
-set rerouted 0
-dict for {id net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "eco: [dict size $touched] nets touched, $rerouted routed nets to route again"
+lassign [destroy_changed_wires $block $snapshot] touched rerouted
+puts "eco: $touched nets touched, $rerouted routed nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
 

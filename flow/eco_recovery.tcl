@@ -26,10 +26,7 @@ report_worst_slack -min -digits 3
 report_unit_slack slow
 utl::redirectFileEnd
 
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+set snapshot [routed_snapshot $block]
 
 remove_fillers
 global_route -start_incremental
@@ -83,27 +80,8 @@ for {set round 1} {$round <= 3} {incr round} {
 global_connect
 detailed_placement
 
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getId] $net
-            }
-        }
-    }
-}
-set rerouted 0
-dict for {id net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "recovery: [dict size $touched] nets touched, $rerouted routed nets to route again"
+lassign [destroy_changed_wires $block $snapshot] touched rerouted
+puts "recovery: $touched nets touched, $rerouted routed nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/recovery_congestion.rpt
 

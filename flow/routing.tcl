@@ -28,3 +28,57 @@ proc route_with_fill {report_name} {
     }
     check_antennas -report_file $::env(REPORT_DIR)/${report_name}_antennas.txt
 }
+
+# pins of a net, to find the nets whose pins a repair moves or changes
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+    return [lsort [concat $pins [lmap term [$net getBTerms] {$term getName}]]]
+}
+
+# cells and net connections as routed, before a repair
+proc routed_snapshot {block} {
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set connections [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set connections [$net getName] [net_pins $net]
+        }
+    }
+    return [list $cells $connections]
+}
+
+# The wires of every net on a new, resized or moved cell are destroyed, and of every routed net whose pins
+# changed, since a buffer put into a routed net leaves the old wire on a net with other pins. The
+# incremental routes then route them again.
+proc destroy_changed_wires {block snapshot} {
+    lassign $snapshot cells connections
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne $now} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getId] $net
+                }
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[dict exists $connections [$net getName]] && [dict get $connections [$net getName]] ne [net_pins $net]} {
+            dict set touched [$net getId] $net
+        }
+    }
+    set rerouted 0
+    dict for {id net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+    return [list [dict size $touched] $rerouted]
+}
