@@ -13,14 +13,12 @@ Tatoosh-TSA specification and the Tatoosh-TSA interface specification.
 Every figure below names the run that gave it. Run r12 (commit ``e6d0f01``, ``make
 signoff`` from a clean checkout) is the routed database that the views are built from.
 It is not signed off. At the flow's own extraction its final report shows a recovery
-slack of -0.874 ns on the core reset tree, which the repair stage addresses from
-commit ``602a702`` (run r13), and a setup slack of -0.51 ns in the header collector's CORDIC
-step (``u_header_collect.u_phase_angle.x[14]``). Its clock tree also misses the skew
-limit, as given under Clocks and resets. The sign-off verdict of r12 will be added
-from its run. Until then, figures that only the sign-off run gives (slack per
-interface, mean clock arrivals, skew at the port registers, IR drop and power) are
-those of run r08 (commit ``0e96054``) and are marked r08. Figures at the fast corner
-are estimates, for the reason given under Views.
+slack of -0.874 ns on the core reset tree and a setup slack of -0.51 ns in the header
+collector's CORDIC step (``u_header_collect.u_phase_angle.x[14]``). Its sign-off run
+ends SIGNOFF FAIL, with recovery (-0.774 ns), setup (-0.256 ns), the fanout of four
+clock-tree buffers, clock slew at five registers and the RTL comparison open, and its
+clock tree misses the skew limit, as given under Clocks and resets. DRC and LVS pass.
+Figures at the fast corner are estimates, for the reason given under Views.
 
 Outline and pins
 ----------------
@@ -128,9 +126,9 @@ arrivals are midway between early and late, as the port budgets count them.
      - 0.439
      - r12, as above
    * - mean arrival over all ``clk`` registers
-     - 1.965
-     - 0.916
-     - r08 sign-off (``clock_arrival``)
+     - 2.077
+     - 0.968
+     - r12 sign-off (``clock_arrival``)
    * - mean arrival at the 150 symbol input registers
      - 2.098
      - 1.016
@@ -148,9 +146,9 @@ arrivals are midway between early and late, as the port budgets count them.
      - 0.801 to 1.259
      - r12 views
    * - mean arrival over all ``pclk`` registers
-     - 1.401
-     - 0.607
-     - r08 sign-off (``clock_arrival``)
+     - 1.446
+     - 0.625
+     - r12 sign-off (``clock_arrival``)
    * - mean arrival at the 417 APB input registers
      - 1.333
      - 0.574
@@ -170,28 +168,28 @@ earliest sink (2.004 ns at maximum RC) and the latest (2.690 ns) are both regist
 ``u_slice_decoder.sum_rows``, and the flow's final report shows the same spread below
 the row gate (``u_slice_decoder.u_row_gate``, 1,920 sinks).
 
-The port registers of each clock lie within 0.194 ns (``clk``) and 0.196 ns (``pclk``)
-of the clock's mean at the slow corner (r08 sign-off, limits 0.5 and 0.6 ns).
+The port registers of each clock lie within 0.369 ns (``clk``) and 0.199 ns (``pclk``)
+of the clock's mean at the slow corner (r12 sign-off, limits 0.5 and 0.6 ns).
 
 ``clk`` is the ADC clock divided by eight. The budgets of the symbol input and of the
 egress port count from the mean arrival of ``clk`` at the block's registers, 1.965 ns
-after the ``clk`` pin at the slow corner and 0.916 ns at the fast corner (r08). The
+after the ``clk`` pin at the slow corner and 0.968 ns at the fast corner (r12). The
 chip's divider must therefore clock the front end's launch registers that much later
 than it clocks the block's ``clk`` pin, at every corner. In the chip's clock tree the
 ``clk`` pin is a sink with its own insertion delay, which the Liberty views carry as
 the clock tree path of ``clk``. A launch that comes later than the block's registers
-uses up the block's setup slack on the symbol input (2.312 ns at the slow corner, r08
-sign-off). A launch that comes earlier uses up its hold slack (0.086 ns at the fast
-corner, r08 sign-off) plus the front end's minimum clock-to-output, which the
+uses up the block's setup slack on the symbol input (2.166 ns at the slow corner, r12
+sign-off). A launch that comes earlier uses up its hold slack (0.122 ns at the fast
+corner, r12 sign-off) plus the front end's minimum clock-to-output, which the
 constraints take as zero. The demapper's registers on ``m_axis`` must be clocked the
-same way, and there the setup slack of ``m_axis_tready`` is the smaller margin (0.581
-ns at the slow corner, r08 sign-off). The block's own insertion stays below the cap of
+same way, and there the setup slack of ``m_axis_tready`` is the smaller margin (0.630
+ns at the slow corner, r12 sign-off). The block's own insertion stays below the cap of
 2.7 ns that matches the front end's launch registers, but only by 10 ps (2.690 ns at
 maximum RC, r12).
 
 ``pclk`` comes from the chip's APB clock at 50 MHz and needs no relation to ``clk``,
 since every crossing is synchronized inside the block. Its budgets count from the mean
-``pclk`` arrival (1.401 ns at the slow corner, 0.607 ns at the fast corner, r08), so
+``pclk`` arrival (1.446 ns at the slow corner, 0.625 ns at the fast corner, r12), so
 the APB master's registers must be clocked that much after the ``pclk`` pin.
 
 Both resets are low active, may be asserted at any time, alone or together, and are
@@ -238,9 +236,8 @@ when its minimum clock-to-output exceeds the mean arrival by at least 0.05 ns.
 
 The table gives the worst pin of each interface in the Liberty views of r12 (outputs
 loaded with 0.025 pF on ``m_axis`` and 0.015 pF on APB, as in the constraints) and the
-worst slack of the same ports in the r08 sign-off run, which includes derates,
-uncertainty and the budgets. The slacks of the r12 sign-off run will replace the last
-column.
+worst slack of the same ports in the r12 sign-off run, which includes derates,
+uncertainty and the budgets.
 
 .. list-table::
    :header-rows: 1
@@ -249,42 +246,41 @@ column.
      - budget
      - slow view (ns)
      - fast view, estimate (ns)
-     - r08 sign-off slack (ns), setup at slow, hold at fast
+     - r12 sign-off slack (ns), setup at slow, hold at fast
    * - ``s_axis`` inputs
      - 3.3 ns input delay
      - setup 0.303, hold 1.088
      - setup -0.120, hold 0.693
-     - 2.312, 0.086
+     - 2.166, 0.122
    * - ``m_axis_tready``
      - 4.2 ns input delay
      - setup 0.907, hold 0.845
      - setup 0.263, hold 0.459
-     - 0.581, 0.157
+     - 0.630, not among the reported hold endpoints
    * - ``m_axis`` outputs
      - 4.2 ns output delay
      - clock-to-output 3.820, minimum 2.868
      - clock-to-output 1.696, minimum 1.259
-     - 2.901, 0.156
+     - 2.140, 0.189
    * - APB inputs
      - 9 ns input delay
      - setup 6.439, hold 0.029
      - setup 2.043, hold 0.154
-     - 1.910, 0.236
+     - 2.379, 0.285
    * - APB outputs
      - 9 ns output delay
      - clock-to-output 2.700, minimum 2.281
      - clock-to-output 1.117, minimum 0.974
-     - 9.205, 0.151
+     - 8.906, 0.314
 
 The worst pins in the r12 views are ``s_axis_tdata[47]`` (setup) and
 ``s_axis_tdata[4]`` (hold), ``m_axis_tdata[4]`` (clock-to-output) and
 ``m_axis_tuser[12]`` (minimum), ``apb_paddr[2]`` (setup) and ``apb_pstrb[0]`` (hold),
 and ``apb_prdata[19]`` (clock-to-output) and ``apb_prdata[27]`` (minimum, slow) or
 ``apb_prdata[20]`` (minimum, fast). For example, the symbol input at the slow corner
-needs 0.303 ns of setup (r12) plus the mean ``clk`` arrival of 1.965 ns (r08), so
-2.268 ns of the 4.783 ns, which leaves 2.515 ns before derates. The r08 sign-off run
-found 2.312 ns with them on its own database. The sum will be taken again with the
-mean arrival from the r12 sign-off run.
+needs 0.303 ns of setup plus the mean ``clk`` arrival of 2.077 ns, so 2.380 ns of the
+4.783 ns, which leaves 2.403 ns before derates. The r12 sign-off run finds 2.166 ns
+with them.
 
 The views are characterised from the kit's cell Liberty (revision 0.1.4), which the
 flow reads. The sign-off command reads the OpenROAD platform's copies of the same
@@ -292,9 +288,8 @@ libraries (revision 0.1.3), whose cell delays on the worst path of r08 are 3 to 
 lower. On the r12 views the worst internal setup slack at the slow corner is -0.874 ns,
 the recovery check from ``u_core_reset_sync.stage2_reg`` to
 ``u_apb_regs.config_kp[1]_reg`` (``views_func.txt``), the same figure as the flow's
-final report. The sign-off figure for that path will follow from the r12 run. On the
-r08 views the worst internal setup slack was 0.047 ns, where sign-off found 0.361 ns
-on the same path, so the views were the more pessimistic.
+final report. Sign-off finds -0.774 ns on that path, so the views are again the more
+pessimistic, as on r08 (0.047 ns in the views against 0.361 ns at sign-off).
 
 Power
 -----
@@ -306,14 +301,14 @@ to TopMetal1, and Metal5 straps cross the SRAMs' Metal4 supply pins. The chip gr
 connects from above with horizontal TopMetal2 straps crossing every TopMetal1 strap,
 with TopVia2 at each crossing. TopMetal2 is free over the whole block.
 
-The block's static drop at r08 is 0.14% on ``VDD`` (1.71 mV) and 0.10% on ``VSS``
-(1.2 mV), on the sustained workload's activity at the typical corner (129.4 mW, about
-108 mA at 1.2 V), with ideal supplies on all 33 pin shapes of each rail (r08 sign-off).
+The block's static drop at r12 is 0.156% on ``VDD`` (1.87 mV) and 0.104% on ``VSS``
+(1.25 mV), on the sustained workload's activity at the typical corner (153.0 mW, about
+128 mA at 1.2 V), with ideal supplies on all 33 pin shapes of each rail (r12 sign-off).
 The drops of the block and the chip add, and the requirement of 2.5% a rail covers
 their sum. The specification allots the block 0.5% a rail, so the chip's grid, from
 its supply pads to the block's TopMetal1 straps, may drop at most 2.0% at each
-instance. With the block's measured drop at r08 the sum would stay within 2.5% up to
-a chip drop of 2.36% on ``VDD`` and 2.40% on ``VSS``, but the allotment is what the
+instance. With the block's measured drop at r12 the sum would stay within 2.5% up to
+a chip drop of 2.34% on ``VDD`` and 2.40% on ``VSS``, but the allotment is what the
 chip should design to.
 Because the block's figure takes each strap as ideal over its length, the drop along
 a strap between the chip's vias belongs to the chip's share. A TopMetal2 pitch that
@@ -348,10 +343,8 @@ the north edge.
 
 The lengths are those stitched by ``flow/scan_chains.tcl`` in r12, 14,764 flip-flops in
 all, which are every flip-flop of the r12 netlist (14,633 ``sg13g2_sdfrbpq_1`` and 131
-``sg13g2_sdfrbpq_2``). ``make check-scan`` has not yet run on the r12 netlist, because
-``make signoff`` runs it after the sign-off command. On r08 it traced the stitched
-lengths in the netlist and shifted 13,006 bits through the nine chains intact at
-25 MHz.
+``sg13g2_sdfrbpq_2``). ``make check-scan`` traced the same lengths in the r12 netlist
+and shifted 15,340 bits through the nine chains intact at 25 MHz.
 
 To shift, drive ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and ``presetn`` high,
 and run ``clk`` and ``pclk`` at 25 MHz (40 ns). ``test_mode`` makes the two reset
@@ -479,9 +472,6 @@ cells.
 
 The following was not run on r12.
 
-- The sign-off run of r12 has given no figure yet, so the figures that only it gives
-  are quoted from r08. Its verdict, DRC and LVS included, will be added from its run.
-- ``make check-scan`` has not traced or shifted the r12 netlist.
 - The Liberty views were read back and one arc of each interface reported, but no
   chip-level timing was run with them against the block's netlist and SPEF.
 - Insertion delay and skew were not measured at the fast corner with nominal RC.
