@@ -120,3 +120,30 @@ picture``).
      - not routed
      - not run
      - 62.33% at the floorplan
+   * - r12
+     - ``921c510`` to ``e6d0f01`` (no flow input changed)
+     - ``make signoff`` from a clean checkout
+     - -0.256 setup, -0.774 recovery (sign-off)
+     - -0.33 setup, -14.41 recovery
+     - +0.058 (sign-off)
+     - none
+     - 0 from the router; sign-off DRC and LVS pass
+     - 62.35% at the floorplan, 70% routed
+   * - r13
+     - ``602a702``, on r12's routed database
+     - repair stage and GDS
+     - -1.184 (flow, recovery)
+     - -120.7
+     - +0.041
+     - none
+     - not run
+     - 70%
+   * - r14
+     - ``cadd68d``, on r12's repaired database
+     - recovery stage, GDS, sign-off slack, electrical and clocks
+     - -0.080 (sign-off setup), recovery met
+     - -0.134
+     - +0.070 (sign-off)
+     - none
+     - not run
+     - 70%
