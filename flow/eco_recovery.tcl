@@ -77,6 +77,54 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "recovery: round $round, [dict size $changes] cells made stronger"
 }
 
+# The tree's bisection can leave a clock net over the kit's fanout limit of 8, and a leaf whose registers
+# lie far apart gives them a slow edge. Such a net keeps its seven westernmost loads and moves the rest
+# behind a buffer of their own, and a clock buffer that gives any load an edge slower than 0.2 ns at the
+# slow corner (sign-off's 150 ps at the typical one) gets the strongest buffer.
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set clock_splits 0
+set slow_leaves [dict create]
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+        || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $loads {
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin ne "NULL" && $pin ne "" && [get_property $pin slew_max] > 0.2} {
+            dict set slow_leaves [[$driver getInst] getName] 1
+        }
+    }
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set moved [lmap item [lrange [lsort -real -index 0 [lmap iterm $loads {list [lindex [iterm_center $iterm] 0] $iterm}]] 7 end] {
+        lindex $item 1
+    }]
+    set name clk_limit_$clock_splits
+    set buffer [odb::dbInst_create $block $clock_buffer $name]
+    set output_net [odb::dbNet_create $block ${name}_net]
+    $output_net setSigType CLOCK
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $output_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output_net
+    set points [lmap iterm $moved {iterm_center $iterm}]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $buffer setPlacementStatus PLACED
+    incr clock_splits
+}
+dict for {name flag} $slow_leaves {
+    replace_cell [get_cells $name] sg13g2_buf_16
+}
+puts "recovery: $clock_splits clock nets split, [dict size $slow_leaves] clock buffers made strongest"
+
 global_connect
 detailed_placement
 
