@@ -147,3 +147,12 @@ picture``).
      - none
      - not run
      - 70%
+   * - r15
+     - ``8796adf``, on r12's repaired database
+     - recovery stage with clock splits, GDS, sign-off slack, electrical and clocks
+     - -0.074 (sign-off setup), recovery met
+     - -0.122
+     - +0.058 (sign-off)
+     - none
+     - not run
+     - 70%

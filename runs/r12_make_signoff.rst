@@ -226,9 +226,31 @@ paths) and routed 844 nets again. The sign-off command's ``slack``, ``electrical
      - 5
 
 The flow's own final report of r14 gives clock insertion 2.702 ns and skew 0.686 ns at
-nominal RC. The recovery stage does not touch the clock tree, so the fanout, clock
-slew and skew misses need changes to ``flow/cts.tcl``: splitting every tree net over 8
-loads after the bisection, a stronger or nearer leaf for the row gate's widely spread
-registers, and a branch buffer for the row gate so that the balancing can reach it.
-Not run on r13 or r14: DRC, LVS, IR drop, the function checks and the own checks.
+nominal RC.
+
+Run r15 (commit ``8796adf``) added to the same stage, on a copy of r14's inputs, a
+split of every clock net over 8 loads (its seven westernmost loads stay, the rest move
+behind a ``sg13g2_buf_8``) and the strongest buffer for any clock buffer that gives a
+load an edge slower than 0.2 ns at the slow corner. It split 5 clock nets and
+strengthened 22 clock buffers:
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed, 148 s
+           fail pending/fanout/*: nothing fails under the pending row tatoosh_tsa:electrical:fanout/*: remove the row
+   FAIL  slack        38 of 40 items passed, 149 s
+           fail pending/recovery/*: nothing fails under the pending row tatoosh_tsa:slack:recovery/*: remove the row
+           fail setup/func/slow_1p08V_125C: -0.073753 ns (at least 0), u_header_collect.u_phase_angle.cycle_turn[0]_reg/Q to u_header_collect.u_phase_angle.x[14]_reg/D; 2 of 29852 endpoints miss, by 0.1217 ns in all
+   OPEN  clocks       14 of 16 items passed, 295 s
+           fail slew/func/typ_1p20V_25C: 175.64 ps (at most 150), u_slice_decoder.sum_rows[0][84]_reg/CLK; 1 of 14764 pins over
+   figures: period_ns=8.333 setup_slack_ns=-0.073753 hold_slack_ns=0.057531
+   check-clock FAIL: insertion 2.675 ns (limit 2.700), skew 0.670 ns (limit 0.600) over 14093 clk sinks, 2290 tree buffers
+
+The two pending rows that nothing failed under were removed after this run. Fanout,
+slew and capacitance now pass, and recovery is met. Left are setup on two CORDIC
+endpoints, one clock pin at 175.64 ps, and the skew of the row gate's subtree, which
+needs a change to ``flow/cts.tcl``: the row gate hangs on the last trunk stage without
+a branch buffer, so the balancing, which only delays early branches, cannot take the
+spread below it. Not run on r13 to r15: DRC, LVS, IR drop, the function checks and the
+other own checks.
 

@@ -31,13 +31,15 @@ are open, each with its figure and cause in `signoff/pending`:
 - the RTL comparison, which lost one register pair to a merge in synthesis,
 - clock skew of 0.686 ns against 0.6 ns (own check).
 
-Since r12, the reset trees are sized in a stage of their own after the routed repair
-(`flow/eco_recovery.tcl`, commit `cadd68d`). On a copy of r12's routed database (run
-r14) it met recovery in both modes and took setup to -0.080 ns, with hold at +0.070 ns
-(sign-off `slack`, `electrical` and `clocks` only). The shared offset register
-(commit `5969236`) answers the RTL comparison. Neither has been through a whole
-`make signoff` yet, and the clock-tree misses need changes to `flow/cts.tcl` that are
-not made.
+Since r12, a stage after the routed repair (`flow/eco_recovery.tcl`) sizes the reset
+trees and the worst setup paths, splits clock nets over eight loads and strengthens
+slow clock leaves. On a copy of r12's repaired database (run r15, commit `8796adf`) the
+sign-off's `slack`, `electrical` and `clocks` checks then met recovery, fanout, slew
+and capacitance, with setup at -0.074 ns on the same two endpoints, one clock pin at
+175.64 ps and hold at +0.058 ns, and `make check-clock` gave 0.670 ns of skew. The
+shared offset register (commit `5969236`) answers the RTL comparison. None of this has
+been through a whole `make signoff` yet, and the skew needs a change to
+`flow/cts.tcl`.
 
 ## Targets and results
 
