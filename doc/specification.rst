@@ -1448,5 +1448,5 @@ The specification's limit of 2.5% static IR drop on each rail holds from the chi
 supply to every cell, so the block's own drop and the chip grid's drop above
 TopMetal1 must add up to at most 2.5%. The block is allotted 0.5% on each rail,
 measured on the sustained workload's activity at the typical corner with the block
-fed from its TopMetal1 pins, and the chip's grid keeps 2.0%. Run r08 measured
-0.14% on VDD and 0.10% on VSS.
+fed from its TopMetal1 pins, and the chip's grid keeps 2.0%. Run r12 measured
+0.156% on VDD and 0.104% on VSS.
