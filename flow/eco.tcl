@@ -30,20 +30,6 @@ utl::redirectFileEnd
 
 set snapshot [routed_snapshot $block]
 
-# nets over a slew or capacitance limit on the extracted parasitics, read before anything estimates them
-proc electrical_violators {} {
-    utl::redirectStringBegin
-    report_check_types -max_slew -max_capacitance -violators -corner slow
-    set text [utl::redirectStringEnd]
-    set pins {}
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    return [lsort -unique $pins]
-}
-
 set violators [electrical_violators]
 puts "eco: [llength $violators] pins over a slew or capacitance limit at the margin"
 

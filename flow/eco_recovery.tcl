@@ -17,6 +17,10 @@ separate_net_names
 # and repair_timing leaves recovery paths alone, so the reset trees are sized here on the parasitics of the
 # repaired and routed design, at sign-off's slow-corner capacitance.
 read_spef $::env(FLOW_DIR)/5_4_recovery_margin.spef -corner slow
+# Hold is repaired here on sign-off's fast-corner capacitance: run r20 missed hold by 0.038 ns at the fast
+# corner on one scan path, after this stage had resized cells and clock buffers behind the routed hold repair.
+write_scaled_spef $::env(FLOW_DIR)/5_4_recovery_start.spef $::env(FLOW_DIR)/5_4_recovery_fast.spef 0.88
+read_spef $::env(FLOW_DIR)/5_4_recovery_fast.spef -corner fast
 set block [ord::get_db_block]
 
 utl::redirectFileBegin $::env(REPORT_DIR)/recovery_before.txt
@@ -27,9 +31,43 @@ report_unit_slack slow
 utl::redirectFileEnd
 
 set snapshot [routed_snapshot $block]
+set violators [electrical_violators]
+puts "recovery: [llength $violators] pins over a slew or capacitance limit at the margin"
 
 remove_fillers
 global_route -start_incremental
+
+# Nets still over a slew or capacitance limit on the routed parasitics (run r27: a nand4_1 driving a 270 um
+# wire to one load at 2.89 ns of slew, and a flip-flop driving five loads over 600 um at 307 fF, which a
+# stronger driver cannot mend) are cut in two: the loads in the far half of the net move behind a buffer
+# placed midway between the driver and their centre.
+set split_nets {}
+foreach sta_net [lsort -unique [lmap pin $violators {get_full_name [get_nets -of_objects [get_pins $pin]]}]] {
+    set net [sta::sta_to_db_net [get_nets $sta_net]]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} {
+        continue
+    }
+    lassign [iterm_center $driver] driver_x driver_y
+    set loads [lmap iterm [$net getITerms] {
+        expr {[$iterm isInputSignal] ? [list [expr {abs([lindex [iterm_center $iterm] 0] - $driver_x)
+                                                  + abs([lindex [iterm_center $iterm] 1] - $driver_y)}] $iterm] : [continue]}
+    }]
+    set reach [tcl::mathfunc::max 0 {*}[lmap load $loads {lindex $load 0}]]
+    set far [lmap load $loads {expr {[lindex $load 0] >= $reach / 2.0 ? [lindex $load 1] : [continue]}}]
+    if {[llength $far] == 0} {
+        continue
+    }
+    set points [lmap iterm $far {iterm_center $iterm}]
+    set x [expr {([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points] + $driver_x) / 2.0}]
+    set y [expr {([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points] + $driver_y) / 2.0}]
+    set index [llength $split_nets]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $sta_net] \
+        -load_pins [lmap iterm $far {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+        -location [list $x $y] -buffer_name recovery_split_$index -net_name recovery_split_${index}_net]
+    lappend split_nets [get_nets $sta_net] [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+}
+puts "recovery: [expr {[llength $split_nets] / 2}] nets cut in two by a buffer"
 
 # Buffers and inverters on recovery paths within 0.1 ns of failing get the stronger cell of their function,
 # and so do the single-strength cells on the 20 worst failing setup paths of each clock.
@@ -131,7 +169,37 @@ puts "recovery: $clock_splits clock nets split, [dict size $slow_leaves] clock b
 # Slew and capacitance left over on the repaired and routed parasitics (run r20: 31 pins up to 3.56 ns against
 # 2.507 and 3 pins up to 347 fF against 300, after the routed repair) are repaired once more on this stage's
 # parasitics, with the routed repair's margins.
+if {[llength $split_nets] > 0} {
+    set_dont_touch $split_nets
+}
 repair_design -slew_margin 15 -cap_margin 15
+if {[llength $split_nets] > 0} {
+    unset_dont_touch $split_nets
+}
+
+# Hold is repaired last, on the resized design, with the routed hold repair's margin less the 0.03 ns
+# that the fast-corner capacitance takes off the estimate. An endpoint that repair_timing leaves
+# (RSZ-0064) gets a delay cell in front of it where setup has more than 1.5 ns to spare.
+repair_timing -hold -hold_margin 0.05 -max_utilization 70
+set hold_delays 0
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.02] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port] || [get_property $pin slack_max] < 1.5} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location [iterm_center $iterm] -buffer_name recovery_hold_$hold_delays -net_name recovery_hold_${hold_delays}_net
+    incr hold_delays
+}
+puts "recovery: $hold_delays delay cells at hold endpoints that repair_timing left"
+
+utl::redirectFileBegin $::env(REPORT_DIR)/recovery_after.txt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators -corner slow
+utl::redirectFileEnd
 
 global_connect
 detailed_placement

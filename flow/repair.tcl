@@ -62,3 +62,17 @@ proc write_scaled_spef {source target scale} {
         error "no capacitance unit scaled in $target"
     }
 }
+
+# nets over a slew or capacitance limit on the extracted parasitics, read before anything estimates them
+proc electrical_violators {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -max_capacitance -violators -corner slow
+    set text [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
