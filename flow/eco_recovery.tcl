@@ -118,6 +118,57 @@ for {set round 1} {$round <= 3} {incr round} {
     puts "recovery: round $round, [dict size $changes] cells made stronger"
 }
 
+# A gate that has no stronger cell of its function and drives a load more than 50 um away on one of the
+# worst failing clk paths is given a buffer beside it, or the buffer that it drives alone is moved beside
+# it. Run r28's worst path had an xnor2_1 driving 26 fF to a buffer 100 um away (0.51 ns) and a nand4_1
+# driving 22 fF (0.48 ns); with the wire behind a strong buffer each such gate drives a few fF.
+set weak_buffers 0
+set moved_buffers 0
+set seen [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -path_group clk -group_path_count 50 \
+        -endpoint_path_count 1 -slack_max 0.0] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+            continue
+        }
+        set name [get_full_name $pin]
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {[dict exists $seen $name] || ![string match sg13g2_* $master] || [regexp {^sg13g2_(buf|inv|dlygate|s?df|slgcp)} $master]
+                || [dict exists $single $master]} {
+            continue
+        }
+        dict set seen $name 1
+        set driver [sta::sta_to_db_pin $pin]
+        lassign [iterm_center $driver] driver_x driver_y
+        set loads [lmap iterm [[$driver getNet] getITerms] {
+            expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp" ? $iterm : [continue]}
+        }]
+        set reach [tcl::mathfunc::max 0 {*}[lmap iterm $loads {
+            expr {abs([lindex [iterm_center $iterm] 0] - $driver_x) + abs([lindex [iterm_center $iterm] 1] - $driver_y)}
+        }]]
+        if {$reach <= 50.0 || [llength $loads] == 0} {
+            continue
+        }
+        set load_inst [[lindex $loads 0] getInst]
+        if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$load_inst getMaster] getName]]} {
+            $load_inst setLocation [expr {round($driver_x * 1000)}] [expr {round($driver_y * 1000)}]
+            $load_inst setPlacementStatus PLACED
+            if {[lsearch {sg13g2_buf_1 sg13g2_buf_2} [[$load_inst getMaster] getName]] >= 0} {
+                replace_cell [get_cells [$load_inst getName]] sg13g2_buf_4
+            }
+            incr moved_buffers
+        } else {
+            insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+                -load_pins [lmap iterm $loads {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+                -location [list $driver_x $driver_y] -buffer_name recovery_weak_$weak_buffers \
+                -net_name recovery_weak_${weak_buffers}_net
+            incr weak_buffers
+        }
+    }
+}
+puts "recovery: $weak_buffers buffers beside weak drivers, $moved_buffers buffers moved beside their driver"
+
 # The tree's bisection can leave a clock net over the kit's fanout limit of 8, and a leaf whose registers
 # lie far apart gives them a slow edge. Such a net keeps its seven westernmost loads and moves the rest
 # behind a buffer of their own, and a clock buffer that gives any load an edge slower than 0.2 ns at the
