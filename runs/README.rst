@@ -264,3 +264,52 @@ picture``).
      - none
      - not run
      - 
+   * - r28
+     - ``77c4f0c``, on r20's repaired database
+     - recovery stage, GDS, sign-off slack, electrical and clocks
+     - -0.557 (sign-off setup, CORDIC only)
+     - -2.20
+     - +0.070 (sign-off)
+     - none
+     - not run
+     - slew and capacitance met (``runs/r28_recovery_repairs.rst``)
+   * - r29
+     - ``ca310b5``, on r20's repaired database
+     - as r28
+     - -0.486 (sign-off)
+     - -2.41
+     - +0.053 (sign-off)
+     - none
+     - not run
+     - slew and capacitance met
+   * - r30
+     - ``ca310b5`` with every weak gate on a failing path buffered (not committed),
+       on r20's repaired database
+     - as r28
+     - -0.644 (sign-off)
+     - -3.72
+     - +0.063 (sign-off)
+     - none
+     - not run
+     - slew and capacitance met
+   * - r31
+     - ``ca310b5``
+     - ``make signoff`` from a clean checkout, sign-off ended by the machine's shutdown
+       during DRC (``runs/r31_make_signoff.rst``)
+     - -0.262 (sign-off, CORDIC only); -0.886 at global route, -0.529 in the flow's
+       final report
+     - -0.799 (sign-off)
+     - met (sign-off)
+     - none
+     - not finished
+     - 70% routed
+   * - r32
+     - ``a03363d``
+     - ``make signoff`` from a clean checkout, stopped in the recovery stage
+       (``runs/r32_make_signoff.rst``)
+     - -0.886 at global route (as r31)
+     - -16.84 at global route
+     - +0.032 at global route
+     - none
+     - not run
+     - 70% at global route
