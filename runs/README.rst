@@ -305,11 +305,11 @@ picture``).
      - 70% routed
    * - r32
      - ``a03363d``
-     - ``make signoff`` from a clean checkout, stopped in the recovery stage
+     - ``make signoff`` from a clean checkout, flow finished, stopped before sign-off
        (``runs/r32_make_signoff.rst``)
-     - -0.886 at global route (as r31)
+     - -0.886 at global route, -0.529 in the final report (as r31)
      - -16.84 at global route
      - +0.032 at global route
      - none
      - not run
-     - 70% at global route
+     - 70% routed

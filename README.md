@@ -14,8 +14,8 @@ SG13G2 with five SRAM macros, at 120 MHz, controlled over APB4 at 50 MHz.
 
 Placed cells of run r32 by unit, with the five SRAMs and the fence of the APB block's
 core-side registers. Symbols enter on the west edge and leave on the east edge. The
-placed view of r32 is `runs/layout_placed_r32.png`. The last all-layer routed view is
-r20's, `runs/layout_routed_r20.png`.
+placed view of r32 is `runs/layout_placed_r32.png`, and its all-layer routed view
+`runs/layout_routed_r32.png`.
 
 The design is **not signed off**, and no sign-off run of the current design has
 finished. Run r31 is `make signoff` from a clean checkout of commit `ca310b5` (record
@@ -28,9 +28,9 @@ capacitance, clock slew, recovery, the port budgets and LVS among them. DRC and 
 own scripts did not run on r31, and its build was lost with the machine.
 
 Run r32 repeats r31 from a clean checkout of `a03363d`, which changes no design input
-(record `runs/r32_make_signoff.rst`). Its stages up to global routing give the same
-results as r31's. When this was committed its flow was in the recovery stage, and its
-sign-off had not started.
+(record `runs/r32_make_signoff.rst`). Its flow finished with r31's figures (-0.529
+ns in the final report, 117,207 cells, 70% of the core), and its sign-off had not
+started when this was committed.
 
 ## Targets and results
 
@@ -66,7 +66,7 @@ sign-off run that finished and wrote them (`--record`).
 ## Release 1.0
 
 Release 1.0 is **not signed off**. Run r32, `make signoff` from a clean checkout of
-`a03363d`, is the release candidate, and its sign-off has not finished. It builds r31's
+`a03363d`, is the release candidate, and its sign-off has not run. It builds r31's
 database again, so r31's one miss, which three and more different attempts have not
 closed, is expected to stand in it too. `signoff run signoff/tatoosh_tsa.toml --release` was
 not run, since a release allows nothing open. Closed since r20: hold, slew and capacitance (repaired again at the end
