@@ -10,33 +10,28 @@ macros. The core runs on ``clk`` at 120 MHz and the APB on ``pclk`` at 50 MHz,
 asynchronous to each other. Function, ports and registers are defined in the
 Tatoosh-TSA specification and the Tatoosh-TSA interface specification.
 
-Every figure below names the run that gave it. Run r31 (commit ``ca310b5``, ``make
-signoff`` from a clean checkout) built the routed database and the views that these
-figures describe. It is not signed off. Its sign-off misses one target, setup at the
-slow corner, by 0.262 ns on five endpoints of the header collector's CORDIC step
-(``u_header_collect.u_frequency_angle.cycle_y[6]`` to ``up_first`` and to ``y[13]`` up
-to ``y[16]``), -0.799 ns in all. These paths start and end inside the block and reach no
-port, so none of them appears in the Liberty views. Hold, recovery, slew, capacitance,
-clock slew, the APB read path and every port budget are met. At the flow's own
-extraction the final report shows -0.529 ns on the same path.
-
-The sign-off figures come from the two sign-off runs of r31 on one build. The first was
-killed for lack of memory after its ``power`` check, and the second ended during DRC
-when the machine was shut down, after every other check of the sign-off command had
-finished. LVS passes, and DRC has no result. The build, with its reports and views, was
-lost. Run r32 builds the same database again from a clean checkout of ``a03363d``, which
-changes no input of the flow, and hand-off goes on from its database and views. Figures
-at the fast corner are estimates, for the reason given under Views. Earlier editions of
-these notes gave the figures of run r12, and none of them is used here.
+Every figure below names the run that gave it. Run r32 (``make signoff`` from a clean
+checkout, the flow built at commit ``a03363d`` and the views and sign-off run at
+``cc13f2e``, the same design) built the routed database and the views that these
+figures describe. It is not signed off. Its sign-off gave SIGNOFF OPEN, with one target
+missed: setup at the slow corner, by 0.262 ns on five endpoints of the header
+collector's CORDIC step (``u_header_collect.u_frequency_angle.cycle_y[6]`` to
+``up_first`` and to ``y[13]`` up to ``y[16]``), -0.799 ns in all. These paths start and
+end inside the block and reach no port, so none of them appears in the Liberty views.
+Hold, recovery, slew, capacitance, clock slew, every port budget, DRC and LVS pass. At
+the flow's own extraction the final report shows -0.529 ns on the same path. Figures at
+the fast corner are estimates, for the reason given under Views. Run r32 rebuilt the
+database of run r31 with the same final figures, and earlier editions of these notes
+gave r31's figures.
 
 Outline and pins
 ----------------
 
 The die is 2475.84 x 1557.36 um with the long side east-west. The core is 2455.68 x
 1534.68 um, inset by 10.08 um at the west and east edges and by 11.34 um at the south
-and north edges (r31, floorplan report). Pin positions below are the pin centres,
+and north edges (r32, floorplan report). Pin positions below are the pin centres,
 measured from the die's southwest corner along the edge (y on the west and east edges,
-x on the north and south edges), as read from the LEF of r31.
+x on the north and south edges), as read from the LEF of r32.
 
 .. list-table::
    :header-rows: 1
@@ -85,9 +80,9 @@ x on the north and south edges), as read from the LEF of r31.
      - 75.6 per supply
 
 Signal pins are 0.20 um wide and reach 0.72 um into the die, at a pitch of two
-routing tracks of their layer. In the LEF of r31 every one of the 121 pins on the west
+routing tracks of their layer. In the LEF of r32 every one of the 121 pins on the west
 and east edges is on Metal3 and every one of the 107 pins on the north and south edges
-on Metal4. The LEF check of r31 (``views_lef.txt``) found the size equal to the die,
+on Metal4. The LEF check of r32 (``views_lef.txt``) found the size equal to the die,
 230 pins for the 230 ports of the database, every signal pin with the layer and shape
 that the database holds, and every interface on the edge and layer of the table.
 
@@ -97,16 +92,16 @@ with its west edge facing its front end and its east edge facing the demapper. T
 ``clk`` pin sits near the southwest corner, so the divider beside the ADC interface
 can reach it with a short wire.
 
-Input capacitance in the slow Liberty view of r31 is at most 0.0315 pF on a signal pin
+Input capacitance in the slow Liberty view of r32 is at most 0.0315 pF on a signal pin
 (``m_axis_tready``) and 0.020 pF on ``clk``, but 0.152 pF on ``pclk`` and 0.192 pF on
 ``test_mode``.
 
 Clocks and resets
 -----------------
 
-The clock figures of r31 are below. Insertion is the late arrival at the latest of all
+The clock figures of r32 are below. Insertion is the late arrival at the latest of all
 14,093 ``clk`` sinks, SRAM clock pins included, measured from the ``clk`` pin by
-``scripts/check_clock_tree.tcl`` (``make check-clock``) on the r31 database. At the
+``scripts/check_clock_tree.tcl`` (``make check-clock``) on the r32 database. At the
 fast corner the same script was given the fast cell and SRAM Liberty in
 ``SLOW_CELL_LIB`` and ``SLOW_MACRO_LIBS`` and the typical or fast SPEF of the views.
 The mean arrivals are midway between early and late, as the port budgets count them.
@@ -121,93 +116,93 @@ The mean arrivals are midway between early and late, as the port budgets count t
    * - insertion, nominal RC
      - 2.161
      - 1.183
-     - r31, ``check_clock_tree.tcl`` on ``6_final.spef`` (slow) and
+     - r32, ``check_clock_tree.tcl`` on ``6_final.spef`` (slow) and
        ``tatoosh_tsa_typ.spef`` (fast)
    * - insertion, maximum or minimum RC
      - 2.252
      - 1.120
-     - r31, ``check_clock_tree.tcl`` on ``6_final_slow.spef`` (slow) and
+     - r32, ``check_clock_tree.tcl`` on ``6_final_slow.spef`` (slow) and
        ``tatoosh_tsa_fast.spef`` (fast)
    * - skew over all sinks, nominal RC
      - 0.349
      - 0.273
-     - r31, as insertion at nominal RC
+     - r32, as insertion at nominal RC
    * - skew over all sinks, maximum or minimum RC
      - 0.372
      - 0.245
-     - r31, as insertion at maximum or minimum RC
+     - r32, as insertion at maximum or minimum RC
    * - mean arrival over all 14,084 ``clk`` registers
      - 1.967
      - 0.924
-     - r31 sign-off (``clock_arrival``)
+     - r32 sign-off (``clock_arrival``)
    * - mean arrival at the 150 symbol input registers
      - 2.004
      - 0.972
-     - r31, ``views_func.txt``
+     - r32, ``views_func.txt``
    * - mean arrival at the 76 registers behind ``m_axis_tready``
      - 2.045
      - 0.974
-     - r31, ``views_func.txt``
+     - r32, ``views_func.txt``
    * - mean arrival at the 66 egress output registers
      - 2.041
      - 0.970
-     - r31, ``views_func.txt``
+     - r32, ``views_func.txt``
    * - clock tree path of ``clk`` in the Liberty views, min to max
      - 1.669 to 2.090
      - 0.779 to 1.053
-     - r31 views
+     - r32 views
    * - mean arrival over all 680 ``pclk`` registers
      - 1.403
      - 0.599
-     - r31 sign-off (``clock_arrival``)
+     - r32 sign-off (``clock_arrival``)
    * - mean arrival at the 417 APB input registers
      - 1.273
      - 0.536
-     - r31, ``views_func.txt``
+     - r32, ``views_func.txt``
    * - mean arrival at the 34 APB output registers
      - 1.330
      - 0.558
-     - r31, ``views_func.txt``
+     - r32, ``views_func.txt``
    * - clock tree path of ``pclk`` in the Liberty views, min to max
      - 0.922 to 1.434
      - 0.418 to 0.681
-     - r31 views
+     - r32 views
 
-The skew of r31 is within the specification's limit of 0.6 ns at both corners and
-every RC measured, and ``make check-clock`` passes on the r31 database. At maximum RC
+The skew of r32 is within the specification's limit of 0.6 ns at both corners and
+every RC measured, and ``make check-clock`` passes on the r32 database. At maximum RC
 the earliest sinks (1.880 ns) are the registers of ``u_correlator.pending_theta``
 behind the clock gate ``u_correlator.u_pending_gate``, and the latest (2.252 ns) are
 registers of ``u_slice_decoder.difference_rows`` below the row gate
-(``u_slice_decoder.u_row_gate``, 1,920 sinks). The flow's final report of r31 shows
+(``u_slice_decoder.u_row_gate``, 1,920 sinks). The flow's final report of r32 shows
 the same two extremes at these gates.
 
-The port registers of each clock lie within 0.147 ns (``clk``) and 0.260 ns (``pclk``)
-of the clock's mean at the slow corner, against limits of 0.5 and 0.6 ns (r31
+The port registers of each clock lie within 0.147 ns (``clk``) and 0.259 ns (``pclk``)
+of the clock's mean at the slow corner, against limits of 0.5 and 0.6 ns (r32
 sign-off, ``clocks``). The ``pclk`` figure comes from the register behind
 ``scan_out[8]`` in mode ``shift``, and is 0.183 ns in mode ``func``. The clock slew at
-the register clock pins is at most 77.6 ps at the typical corner, against 150 ps (r31
+the register clock pins is at most 77.6 ps at the typical corner, against 150 ps (r32
 sign-off, ``clocks``).
 
 ``clk`` is the ADC clock divided by eight. The budgets of the symbol input and of the
 egress port count from the mean arrival of ``clk`` at the block's registers, 1.967 ns
 after the ``clk`` pin at the slow corner and 0.924 ns at the fast corner (an
-estimate), both from the r31 sign-off. The chip's divider must therefore clock the
+estimate), both from the r32 sign-off. The chip's divider must therefore clock the
 front end's launch registers that much later than it clocks the block's ``clk`` pin,
 at every corner. In the chip's clock tree the ``clk`` pin is a sink with its own
 insertion delay, which the Liberty views carry as the clock tree path of ``clk``. A
 launch that comes later than the block's registers uses up the block's setup slack on
-the symbol input (2.202 ns at the slow corner, r31 sign-off). A launch that comes
-earlier uses up its hold slack (0.140 ns at the fast corner, r31 sign-off, an
+the symbol input (2.202 ns at the slow corner, r32, port report). A launch that comes
+earlier uses up its hold slack (0.140 ns at the fast corner, r32, port report, an
 estimate) plus the front end's minimum clock-to-output, which the constraints take as
 zero. The demapper's registers on ``m_axis`` must be clocked the same way, and there
 the setup slack of ``m_axis_tready`` is the smaller margin (0.660 ns at the slow
 corner, r31 sign-off). The block's own insertion stays 0.448 ns below the cap of 2.7 ns
-that matches the front end's launch registers (2.252 ns at maximum RC, r31).
+that matches the front end's launch registers (2.252 ns at maximum RC, r32).
 
 ``pclk`` comes from the chip's APB clock at 50 MHz and needs no relation to ``clk``,
 since every crossing is synchronized inside the block. Its budgets count from the mean
 ``pclk`` arrival (1.403 ns at the slow corner and 0.599 ns at the fast corner as an
-estimate, r31 sign-off), so the APB master's registers must be clocked that much after
+estimate, r32 sign-off), so the APB master's registers must be clocked that much after
 the ``pclk`` pin.
 
 Both resets are low active, may be asserted at any time, alone or together, and are
@@ -252,10 +247,14 @@ the APB. Because the minimum external delays are zero, an input meets hold when 
 hold plus the hold uncertainty of 0.05 ns is at most the mean arrival, and an output
 when its minimum clock-to-output exceeds the mean arrival by at least 0.05 ns.
 
-The table gives the worst pin of each interface in the Liberty views of r31
+The table gives the worst pin of each interface in the Liberty views of r32
 (``views_liberty.txt``, outputs loaded with 0.025 pF on ``m_axis`` and 0.015 pF on APB,
-as in the constraints) and the worst slack of the same ports in the r31 sign-off run
-(``slack``), which includes derates, uncertainty and the budgets.
+as in the constraints) and the worst slack of the same ports at sign-off, which includes
+derates, uncertainty and the budgets. The ``m_axis`` output slacks are the ``slack``
+items of the r32 sign-off run. The ``s_axis`` and APB input slacks come from a port
+report, a timing report of the ports in OpenROAD on the r32 sign-off run's Liberty,
+parasitics and effective constraints of each corner. The two pairs marked r31 are
+from the r31 sign-off and were not measured again on r32.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +263,7 @@ as in the constraints) and the worst slack of the same ports in the r31 sign-off
      - budget
      - slow view (ns)
      - fast view, estimate (ns)
-     - r31 sign-off slack (ns), setup at slow, hold at fast (estimate)
+     - sign-off slack (ns), setup at slow, hold at fast (estimate)
    * - ``s_axis`` inputs
      - 3.3 ns input delay
      - setup 0.393, hold 0.936
@@ -274,7 +273,7 @@ as in the constraints) and the worst slack of the same ports in the r31 sign-off
      - 4.2 ns input delay
      - setup 0.995, hold 0.773
      - setup 0.273, hold 0.507
-     - 0.660, 0.301
+     - 0.660, 0.301 (r31)
    * - ``m_axis`` outputs
      - 4.2 ns output delay
      - clock-to-output 3.976, minimum 2.699
@@ -289,27 +288,27 @@ as in the constraints) and the worst slack of the same ports in the r31 sign-off
      - 9 ns output delay
      - clock-to-output 2.804, minimum 2.101
      - clock-to-output 1.108, minimum 0.871
-     - 8.794, 0.238
+     - 8.794, 0.238 (r31)
 
-The worst pins in the r31 views are ``s_axis_tvalid`` (setup, slow) or
+The worst pins in the r32 views are ``s_axis_tvalid`` (setup, slow) or
 ``s_axis_tdata[34]`` (setup, fast) and ``s_axis_tkeep[1]`` (hold, slow) or
 ``s_axis_tdata[6]`` (hold, fast), ``m_axis_tdata[8]`` (clock-to-output) and
 ``m_axis_tuser[2]`` (minimum), ``apb_paddr[10]`` (setup) and ``apb_pwdata[20]`` (hold),
 and ``apb_prdata[15]`` (clock-to-output) and ``apb_prdata[7]`` (minimum, slow) or
 ``apb_prdata[1]`` (minimum, fast). For example, the symbol input at the slow corner
 needs 0.393 ns of setup plus the mean ``clk`` arrival of 1.967 ns, so 2.360 ns of the
-4.783 ns, which leaves 2.423 ns before derates. The r31 sign-off run finds 2.202 ns
+4.783 ns, which leaves 2.423 ns before derates. The r32 port report finds 2.202 ns
 with them.
 
 The views are characterised from the kit's cell Liberty (revision 0.1.4), which the
 flow reads. The sign-off command reads the OpenROAD platform's copies of the same
-libraries (revision 0.1.3), whose delays are lower. On the r31 views the worst internal
+libraries (revision 0.1.3), whose delays are lower. On the r32 views the worst internal
 setup slack at the slow corner is -0.529 ns, from
 ``u_header_collect.u_frequency_angle.cycle_y[6]_reg`` to ``up_first_reg``
 (``views_func.txt``), the same figure as the flow's final report. Sign-off finds
 -0.262 ns on that path, so the views are the more pessimistic. From the launching
 clock pin to ``up_first_reg/D`` the path takes 8.226 ns with the kit's Liberty and
-7.972 ns at sign-off, 3.1% less (r31, a timing report of the path on the views'
+7.972 ns at sign-off, 3.1% less (r32, a timing report of the path on the views'
 Liberty and SPEF, against the sign-off setup report).
 
 Power
@@ -322,13 +321,13 @@ to TopMetal1, and Metal5 straps cross the SRAMs' Metal4 supply pins. The chip gr
 connects from above with horizontal TopMetal2 straps crossing every TopMetal1 strap,
 with TopVia2 at each crossing. TopMetal2 is free over the whole block.
 
-The block's static drop at r31 is 0.196% on ``VDD`` (2.36 mV) and 0.104% on ``VSS``
+The block's static drop at r32 is 0.196% on ``VDD`` (2.36 mV) and 0.104% on ``VSS``
 (1.24 mV), on the sustained workload's activity at the typical corner (156.1 mW, about
-130 mA at 1.2 V), with ideal supplies on all 33 pin shapes of each rail (r31 sign-off,
+130 mA at 1.2 V), with ideal supplies on all 33 pin shapes of each rail (r32 sign-off,
 ``power`` and ``ir``). The drops of the block and the chip add, and the requirement of
 2.5% a rail covers their sum. The specification allots the block 0.5% a rail, so the
 chip's grid, from its supply pads to the block's TopMetal1 straps, may drop at most
-2.0% at each instance. With the block's measured drop at r31 the sum would stay within
+2.0% at each instance. With the block's measured drop at r32 the sum would stay within
 2.5% up to a chip drop of 2.30% on ``VDD`` and 2.40% on ``VSS``, but the allotment is
 what the chip should design to.
 
@@ -348,7 +347,7 @@ the north edge.
 
    * - chain
      - clock
-     - flip-flops (r31)
+     - flip-flops (r32)
      - ports
    * - 0, 2, 4 and 6
      - ``clk``
@@ -363,17 +362,17 @@ the north edge.
      - 680
      - ``scan_in[8]`` to ``scan_out[8]``
 
-The lengths are those stitched by ``flow/scan_chains.tcl`` in r31 (``scan_chains.txt``),
-14,764 flip-flops in all, which are every flip-flop of the r31 netlist (14,635
+The lengths are those stitched by ``flow/scan_chains.tcl`` in r32 (``scan_chains.txt``),
+14,764 flip-flops in all, which are every flip-flop of the r32 netlist (14,635
 ``sg13g2_sdfrbpq_1`` and 129 ``sg13g2_sdfrbpq_2``). ``scripts/check_scan_shift.py``
-(``make check-scan``) traced the same lengths in the r31 netlist and shifted 15,340
+(``make check-scan``) traced the same lengths in the r32 netlist and shifted 15,340
 bits through the nine chains intact at 25 MHz.
 
 To shift, drive ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and ``presetn`` high,
 and run ``clk`` and ``pclk`` at 25 MHz (40 ns). ``test_mode`` makes the two reset
 synchronizers pass the reset pins straight to the flip-flops, so the resets must stay
 inactive while the chains shift. ``scan_en`` selects the scan input of every
-flip-flop, enables the 69 clock gates (``sg13g2_slgcp_1``, r31) through their test
+flip-flop, enables the 69 clock gates (``sg13g2_slgcp_1``, r32) through their test
 enable and holds the memory enables of every SRAM off. The ``shift`` constraints allow
 10 ns of input and output delay on the chain ports against the mean arrival of each
 chain's clock. In mode ``func`` both ``test_mode`` and ``scan_en`` must be low.
@@ -455,7 +454,7 @@ resistances are set as sign-off sets them (``Cont`` 22.0 ohm, ``Via1`` to ``Via4
 20.0 ohm, ``TopVia1`` 4.0 ohm, ``TopVia2`` 2.2 ohm). That extraction is the typical
 SPEF. The slow and fast SPEF hold the same values under a ``*C_UNIT`` of 1.12 PF and
 0.88 PF, which is how sign-off takes the capacitance at maximum and minimum RC. For
-r31 the three files match those of the sign-off run apart from their date line.
+r32 the three files match those of the sign-off run apart from their date line.
 
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session of its
 own, from the final database, that corner's cell and SRAM Liberty and that corner's
@@ -469,7 +468,7 @@ marked as an estimate.
 The SDC files are written by ``write_sdc`` after the flow's constraints are read on the
 final database with the slow and fast SPEF. The port delays therefore refer to fixed
 register clock pins (``u_apb_regs.config_mask[25]_reg/CLK`` for ``clk`` and
-``u_apb_regs.apb_closed_reg/CLK`` for ``pclk`` at r31), chosen nearest the mean clock
+``u_apb_regs.apb_closed_reg/CLK`` for ``pclk`` at r32), chosen nearest the mean clock
 arrival at both corners. A last line sets on-chip-variation analysis, which
 ``write_sdc`` leaves out and which the 5% early and late derates need.
 
@@ -488,15 +487,16 @@ The views leave out the following.
   not appear in the models.
 
 Both netlists hold every instance of the layout, filler and antenna cells included
-(253,440 at r31). The netlist with supply pins links with warnings (STA-0201) that the
+(253,440 at r32). The netlist with supply pins links with warnings (STA-0201) that the
 supply pins of filler and antenna cells are not found, and the timer ignores those
-pins. In r31 the first 1,000 warnings, which are all that the tool prints, name only
+pins. In r32 the first 1,000 warnings, which are all that the tool prints, name only
 such cells.
 
-The following was not run on r31.
+The following was not run on r32.
 
 - The Liberty views were read back and one arc of each interface reported, but no
   chip-level timing was run with them against the block's netlist and SPEF.
-- DRC of r31 did not finish, as said above.
 - No constraints exist for scan capture, so its timing was not checked.
 - The IR drop of the chip's grid with two instances was not analysed.
+- ``signoff run signoff/tatoosh_tsa.toml --release`` was not run on r32, for the reason
+  given in the README's section Release 1.0.

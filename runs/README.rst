@@ -304,12 +304,13 @@ picture``).
      - not finished
      - 70% routed
    * - r32
-     - ``a03363d``
-     - ``make signoff`` from a clean checkout, flow finished, stopped before sign-off
+     - ``a03363d`` (flow), ``cc13f2e`` (views, sign-off and own scripts, same design)
+     - ``make signoff`` from a clean checkout, SIGNOFF OPEN, every own script passes
        (``runs/r32_make_signoff.rst``)
-     - -0.886 at global route, -0.529 in the final report (as r31)
-     - -16.84 at global route
-     - +0.032 at global route
+     - -0.262 (sign-off, CORDIC only); -0.886 at global route, -0.529 in the flow's
+       final report
+     - -0.799 (sign-off)
+     - +0.053 (sign-off)
      - none
-     - not run
-     - 70% routed
+     - 0 (main and extra rules)
+     - 69.7% routed, 1.930 mm2 of cells

@@ -17,71 +17,64 @@ core-side registers. Symbols enter on the west edge and leave on the east edge. 
 placed view of r32 is `runs/layout_placed_r32.png`, and its all-layer routed view
 `runs/layout_routed_r32.png`.
 
-The design is **not signed off**, and no sign-off run of the current design has
-finished. Run r31 is `make signoff` from a clean checkout of commit `ca310b5` (record
-`runs/r31_make_signoff.rst`). Its sign-off ended during DRC, when the machine was shut
-down, after every other check of the sign-off command had finished. One target was
-missed: setup at the slow corner, by 0.262 ns on five endpoints of the header
-collector's CORDIC step, inside the block. It stands in `signoff/pending` with its
-cause and the attempts made on it. Every other finished check passed, hold, slew,
-capacitance, clock slew, recovery, the port budgets and LVS among them. DRC and the
-own scripts did not run on r31, and its build was lost with the machine.
-
-Run r32 repeats r31 from a clean checkout of `a03363d`, which changes no design input
-(record `runs/r32_make_signoff.rst`). Its flow finished with r31's figures (-0.529
-ns in the final report, 117,207 cells, 70% of the core), and its sign-off had not
-started when this was committed.
+The design is **not signed off**. Run r32, `make signoff` from a clean checkout
+(record `runs/r32_make_signoff.rst`), gave SIGNOFF OPEN: every check of the sign-off
+command passed, DRC and LVS among them, except setup at the slow corner, missed by
+0.262 ns on five endpoints of the header collector's CORDIC step, inside the block.
+That miss stands in `signoff/pending` with its cause and the attempts made on it.
+Every own script passed. The flow of r32 was built from commit `a03363d`, and its views,
+sign-off and own scripts ran from a clean checkout of `cc13f2e` on the same build; the
+commits between them change only documents.
 
 ## Targets and results
 
-Figures are from the two sign-off runs of r31 on one build, unless the row names
-another. The reports of r31 were lost with its build, so a few figures are given
-without their value. `runs/signoff.csv` still holds the figures of run r20, the last
-sign-off run that finished and wrote them (`--record`).
+Figures are from run r32, its sign-off command (`runs/signoff.csv` holds its recorded
+figures) and its own scripts, unless the row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner, 5% OCV, 250 ps uncertainty | no negative slack at 8.333 ns (clk), 20 ns (pclk) | -0.262 ns on 5 endpoints of the header CORDIC's step (clk, func), -0.799 ns in all (open); pclk and mode shift met | sign-off `slack` |
-| recovery of the reset trees, slow corner | no negative slack | met in both modes | sign-off `slack` |
-| hold, fast and typical corners, 50 ps | no violation | met (r31; the figure was lost with the build) | sign-off `slack` |
-| port budgets (3.3, 4.2 and 9 ns) and skew at port registers | as specified | met; port registers within 0.147 ns (clk) and 0.260 ns (pclk) of the mean at the slow corner | sign-off `sdc`, `clocks` |
-| clock insertion and skew, every `clk` sink, SRAM clock pins included, slow corner, maximum RC | 2.7 ns and 0.6 ns | 2.252 ns and 0.372 ns over 14,093 sinks (r31's database) | `make check-clock` |
-| clock slew at the registers | 150 ps at the typical corner | met | sign-off `clocks` |
+| core clock setup, slow corner, 5% OCV, 250 ps uncertainty | no negative slack at 8.333 ns (clk), 20 ns (pclk) | -0.262 ns on 5 of 29,849 endpoints of the header CORDIC's step (clk, func), -0.799 ns in all (open); pclk and mode shift met (1.602 ns in shift) | sign-off `slack` |
+| recovery and removal of the reset trees | no negative slack | 1.155 ns and 0.758 ns at the slow corner | sign-off `slack` |
+| hold, every corner, 50 ps | no violation | 0.053 ns at the fast corner, 0.130 ns typical, 0.222 ns slow | sign-off `slack` |
+| port budgets (3.3, 4.2 and 9 ns) and skew at port registers | as specified | met; port registers within 0.147 ns (clk) and 0.259 ns (pclk) of the mean at the slow corner | sign-off `sdc`, `clocks` |
+| clock insertion and skew, every `clk` sink, SRAM clock pins included, slow corner, maximum RC | 2.7 ns and 0.6 ns | 2.252 ns and 0.372 ns over 14,093 sinks; the sign-off command's own skew figure is 0.445 ns, at a mean register arrival of 1.967 ns | `make check-clock`, sign-off `clocks` |
+| clock slew at the registers | 150 ps at the typical corner | 77.6 ps | sign-off `clocks` |
 | throughput | 2 symbols a cycle | 2.000 | sign-off `bench`, `test=workload` |
 | derotate and scale latency | exactly 16 cycles | 16 in every beat of every run | sign-off `bench` |
 | last header symbol to decision | at most 64 cycles | 60 | sign-off `bench` |
 | relock of a restored slice, reset configuration | at most 1,440 symbols | 218 over 47 restored frames, no warm-up | sign-off `bench`, `test=relock` |
 | header decode at 10 dB Es/N0 | every header right | 50 of 50 across the acquisition range and every quadrant | sign-off `bench`, `test=header_noise` |
-| fanout of derotation and correlator flops after placement | at most 24 | 23 (r31's database) | `make check-fanout` |
-| slew, capacitance and fanout | Liberty and SDC limits | met, clock tree included | sign-off `electrical` |
-| outline | 1.6:1, 54% at RTL freeze | core 2455.68 x 1534.68 um (1.600), die 3,855,774 um2; 62.32% at the floorplan after the second header estimate (r32) | floorplan report, `make check-floorplan` (in CI) |
-| size | about 32,000 cells | 90,021 synthesized (r32) against the plan of 64,000 and the size check's 96,000, 14,764 flops (`N_HYP` = 2); 117,207 cells after routing, 70% of the core (r31) | synthesis report, sign-off `size`, `routing` |
-| line and branch coverage | 90% | 99.7% and 98.3% (the function checks of commit `a03363d`, run as in CI) | sign-off `coverage` |
-| mutants caught | 85% and 70% | 93% (28 of 30) and 80% (16 of 20) (as coverage; the same six survivors in r31) | sign-off `mutants` |
-| gate-level simulation, equivalence, RTL comparison | every run passes, proved equal | pass | sign-off `gatesim`, `equiv`, `rtl` |
+| fanout of derotation and correlator flops after placement | at most 24 | 23 | `make check-fanout` |
+| slew, capacitance and fanout | Liberty and SDC limits | met, clock tree included; worst 0.342 ns of 0.595 ns and 270.7 fF of 300 fF | sign-off `electrical` |
+| outline | 1.6:1, 54% at RTL freeze | core 2455.68 x 1534.68 um (1.600), die 3,855,774 um2; 62.33% at the floorplan after the second header estimate | sign-off `placement`, `make check-floorplan` (also in CI) |
+| size | about 32,000 cells | 89,964 logic cells synthesized against the plan of 64,000 and the size check's 96,000, 14,764 flops (`N_HYP` = 2); 117,207 cells after routing, 69.7% of the core | sign-off `size`, `placement` |
+| line and branch coverage | 90% | 99.7% and 98.3% | sign-off `coverage` |
+| mutants caught | 85% and 70% | 93% (28 of 30) and 80% (16 of 20), the six survivors listed in the verification notes | sign-off `mutants` |
+| gate-level simulation, equivalence, RTL comparison | every run passes, proved equal | pass (the RTL comparison rests 277 of 46,234 points on random cycles) | sign-off `gatesim`, `equiv`, `rtl` |
 | static IR drop | 2.5% a rail, 0.5% of it the block's | 0.196% (`VDD`, 2.36 mV) and 0.104% (`VSS`), at 156.1 mW on the workload | sign-off `ir`, `power` |
-| scan shift through every chain | nine chains intact | not run on r31 or r32; r20: 15,340 bits through nine chains at 25 MHz | `make check-scan` |
-| DRC, LVS | clean | LVS passes; DRC did not finish on r31 (r20: both pass) | sign-off `drc`, `lvs` |
+| scan shift through every chain | nine chains intact | 15,340 bits through nine chains at 25 MHz | `make check-scan` |
+| DRC, LVS | clean | 0 violations over 862 rules of the kit's main and extra decks (SRAM macros as black boxes, density not checked); LVS clean | sign-off `drc`, `lvs` |
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. Run r32, `make signoff` from a clean checkout of
-`a03363d`, is the release candidate, and its sign-off has not run. It builds r31's
-database again, so r31's one miss, which three and more different attempts have not
-closed, is expected to stand in it too. `signoff run signoff/tatoosh_tsa.toml --release` was
-not run, since a release allows nothing open. Closed since r20: hold, slew and capacitance (repaired again at the end
-of the recovery stage, on sign-off's RC of each corner), the APB read path (its
-single-strength gates sized), clock slew (a clock leaf on each side of a gap), and the
-recovery of the reset trees in a full run with the new placement. Open:
+Release 1.0 is **not signed off**. The release run is r32, `make signoff` at commit
+`cc13f2e` on the build of `a03363d` (the same design and flow), with SIGNOFF OPEN and
+every own script passing. One miss stands after more than three different attempts, so
+`signoff run signoff/tatoosh_tsa.toml --release`, which allows nothing open, was not
+run; its DRC alone takes about three hours on this machine. Closed since r20: hold,
+slew and capacitance (repaired again at the end of the recovery stage, on sign-off's RC
+of each corner), the APB read path (its single-strength gates sized), clock slew (a
+clock leaf on each side of a gap), the recovery of the reset trees, and DRC and LVS on
+the final GDS. Open:
 
 | miss | best figure | attempts | cause |
 |---|---|---|---|
-| setup in the header CORDIC's step | -0.074 ns (r15, on r12's database); r31 -0.262 ns | recovery-stage sizing (r14, r15), useful skew (r18), start registers in the RTL (r20), regions (r23, r24), timing-driven placement weights (r22, r31), buffers beside weak gates (r29, r30, r31) | two micro-rotations a cycle form a loop of about 44 cells, most of them gates with no stronger cell in the library, over about 830 um of wire; the decision uses 60 of its 64 cycles, so the step cannot take a third cycle |
+| setup in the header CORDIC's step | -0.074 ns (r15, on r12's database); r31 and r32 -0.262 ns | recovery-stage sizing (r14, r15), useful skew (r18), start registers in the RTL (r20), regions (r23, r24), timing-driven placement weights (r22, r31), buffers beside weak gates (r29, r30, r31) | two micro-rotations a cycle form a path of 43 gates and buffers after the launching flip-flop, most of them gates with no stronger cell in the library, over about 830 um of wire; the decision uses 60 of its 64 cycles, so the step cannot take a third cycle |
 
-The hand-off goes on from the best routed database, that of r31, which r32 builds
-again. Its miss starts and ends inside the block, so the views carry no part of it.
-`make views` builds them into `build/flow/views` from the final database (integration
-notes, section Views, with r31's figures):
+The hand-off goes on from the routed database of r32. Its miss starts and ends inside
+the block, so the views carry no part of it. `make views` builds them into
+`build/flow/views` from the final database (integration notes, section Views, with
+r32's figures):
 
 | view | file | for |
 |---|---|---|
@@ -133,7 +126,7 @@ r20 used 7).
 - The IHP SG13G2 PDK under `$PDK_ROOT/ihp-sg13g2` (standard cells and SRAM macros),
   with the platform's RC settings and extraction rules. The flow and the views read the
   kit's cell Liberty, and the sign-off command reads the OpenROAD platform's copies of
-  an earlier revision of the same libraries, whose cells are faster (3.1% on r31's
+  an earlier revision of the same libraries, whose cells are faster (3.1% on r32's
   worst path) (Tatoosh-TSA integration notes, section Port timing).
 
 ## Layout of the repository
