@@ -498,5 +498,5 @@ The following was not run on r32.
   chip-level timing was run with them against the block's netlist and SPEF.
 - No constraints exist for scan capture, so its timing was not checked.
 - The IR drop of the chip's grid with two instances was not analysed.
-- ``signoff run signoff/tatoosh_tsa.toml --release`` was not run on r32, for the reason
-  given in the README's section Release 1.0.
+- ``signoff run signoff/tatoosh_tsa.toml --release`` was stopped on r32's build before
+  its verdict, for the reason given in the README's section Release 1.0.

@@ -225,6 +225,8 @@ is short of the 0.262 ns needed.
 Not run
 -------
 
-``signoff run signoff/tatoosh_tsa.toml --release`` was not run on this build. Its DRC
-alone takes about three hours on this machine, and a release allows nothing open,
-so with the setup miss listed it cannot pass.
+``signoff run signoff/tatoosh_tsa.toml --release`` has no verdict on this build. It
+was started with its own output folder and stopped after its first five checks (lock,
+frozen, rebuilt, design and size, which passed or did not apply), because its DRC
+alone takes about three hours on this machine. A release allows nothing open, so with
+the setup miss listed it cannot pass.

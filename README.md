@@ -60,8 +60,9 @@ figures) and its own scripts, unless the row names another source.
 Release 1.0 is **not signed off**. The release run is r32, `make signoff` at commit
 `cc13f2e` on the build of `a03363d` (the same design and flow), with SIGNOFF OPEN and
 every own script passing. One miss stands after more than three different attempts, so
-`signoff run signoff/tatoosh_tsa.toml --release`, which allows nothing open, was not
-run; its DRC alone takes about three hours on this machine. Closed since r20: hold,
+`signoff run signoff/tatoosh_tsa.toml --release`, which allows nothing open, cannot
+pass. It was started on r32's build and stopped after its first five checks, because
+its DRC alone takes about three hours on this machine, so it has no verdict. Closed since r20: hold,
 slew and capacitance (repaired again at the end of the recovery stage, on sign-off's RC
 of each corner), the APB read path (its single-strength gates sized), clock slew (a
 clock leaf on each side of a gap), the recovery of the reset trees, and DRC and LVS on
