@@ -281,3 +281,4 @@ check-floorplan-bad: $(FLOW_DIR)/3_1_global_place.odb
 
 # own checks the sign-off command does not make
 include flow/checks.mk
+include flow/reports.mk
