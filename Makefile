@@ -255,18 +255,25 @@ SIGNOFF_OUT ?= $(FLOW_DIR)/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 # a full run renews runs/signoff.csv, which the record check holds later runs to
 SIGNOFF_RECORD ?= --record
-# SIGNOFF_RELEASE=--release applies the release bars in the same run, where nothing may be open
-SIGNOFF_RELEASE ?=
 
 .PHONY: signoff
 signoff: gds views $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 		-D synth=$(FLOW_DIR)/1_synth.v -D odb=$(FLOW_DIR)/6_final.odb -D gds=$(FLOW_DIR)/6_final.gds || status=1; \
 	$(MAKE) --no-print-directory -k checks checks-selftest check-floorplan CLOCK_ODB=$(FLOW_DIR)/6_final.odb \
 		CLOCK_SPEF=$(FLOW_DIR)/6_final_slow.spef || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAILED, see $(SIGNOFF_OUT) and the checks above"; fi; \
 	exit $$status
+
+# The release bars, where nothing may be open, need a run of their own, since the command writes no record
+# in a release run. It reads the same build, so it can run beside make signoff once the views exist.
+RELEASE_OUT ?= $(FLOW_DIR)/release
+
+.PHONY: release
+release: gds views
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) \
+		-D synth=$(FLOW_DIR)/1_synth.v -D odb=$(FLOW_DIR)/6_final.odb -D gds=$(FLOW_DIR)/6_final.gds
 
 # the floorplan check must fail on a database with a turned macro, a moved clock pin and a flop without scan
 check-floorplan-bad: $(FLOW_DIR)/3_1_global_place.odb
