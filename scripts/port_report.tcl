@@ -101,9 +101,28 @@ foreach {interface direction patterns} $interfaces {
             fail "$interface has no $side path at $corner"
         }
         set slack($interface,$side) [get_property $worst slack]
-        lappend lines [format "%-14s %-5s %9.4f  %s -> %s" $interface $side $slack($interface,$side) \
+        lappend lines [format "%-17s %-5s %9.4f  %s -> %s" $interface $side $slack($interface,$side) \
             [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
     }
+}
+
+# header angle units, from and to their registers
+foreach {unit direction} {angle_units from angle_units to} {
+    set cells [get_cells -quiet {u_header_collect.u_frequency_angle.*_reg u_header_collect.u_phase_angle.*_reg}]
+    if {[llength $cells] == 0} {
+        fail "cannot run, no register of the header angle units"
+    }
+    set worst ""
+    foreach path [find_timing_paths -path_delay max -$direction $cells -group_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    if {$worst eq ""} {
+        fail "$unit has no setup path $direction its registers at $corner"
+    }
+    lappend lines [format "%-17s %-5s %9.4f  %s -> %s" ${unit}_$direction setup [get_property $worst slack] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
 
 # agreement with sign-off
