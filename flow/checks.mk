@@ -13,12 +13,12 @@ SCAN_REPORT ?= $(FLOW_DIR)/reports/scan_chains.txt
 .PHONY: checks checks-selftest
 .PHONY: check-xprop check-fanout check-clock check-scan check-angle-proof check-angle-bench
 .PHONY: check-xprop-selftest check-fanout-selftest check-clock-selftest check-scan-selftest
-.PHONY: check-angle-proof-selftest check-angle-bench-selftest
+.PHONY: check-angle-proof-selftest check-angle-bench-selftest check-angle-bench-mutant
 
 checks: check-xprop check-fanout check-clock check-scan check-angle-proof check-angle-bench
 
 checks-selftest: check-xprop-selftest check-fanout-selftest check-clock-selftest check-scan-selftest \
-	check-angle-proof-selftest check-angle-bench-selftest
+	check-angle-proof-selftest check-angle-bench-selftest check-angle-bench-mutant
 
 check-xprop:
 	XPROP_ROOT=$(XPROP_ROOT) scripts/check_xprop.sh
@@ -109,3 +109,15 @@ check-angle-proof-selftest: $(ANGLE_BAD_DIR)/tsa_header_angle.sv
 
 check-angle-bench-selftest: $(ANGLE_BAD_DIR)/tsa_header_angle.sv
 	$(call expect_failure,check-angle-bench-selftest,ANGLE_SOURCE=$< ANGLE_DIR=$(ANGLE_BAD_DIR)/bench scripts/check_angle_bench.sh)
+
+# The sign-off's mutant draw of r33 left the late carry of x in cycle 4 stuck at 0 alive, since the system
+# bench's headers rarely reach it. The unit bench must catch it.
+ANGLE_MUTANT_DIR = $(CHECK_DIR)/angle_mutant
+
+$(ANGLE_MUTANT_DIR)/tsa_header_angle.sv: rtl/tsa_header_angle.sv
+	@mkdir -p $(ANGLE_MUTANT_DIR)
+	sed 's/late_carry_x = late_carry_x | (cycle_carry\[c\] & (middle_x/late_carry_x = late_carry_x | ((c == 4 ? 1'"'"'b0 : cycle_carry[c]) \& (middle_x/' $< > $@
+	@if cmp -s $< $@; then echo "check-angle-bench-mutant FAIL: the late carry could not be changed"; rm -f $@; exit 1; fi
+
+check-angle-bench-mutant: $(ANGLE_MUTANT_DIR)/tsa_header_angle.sv
+	$(call expect_failure,check-angle-bench-mutant,ANGLE_SOURCE=$< ANGLE_DIR=$(ANGLE_MUTANT_DIR)/bench scripts/check_angle_bench.sh)
