@@ -264,7 +264,8 @@ behaviour and tables stand.
      - ``make check-angle-proof`` (one step equal to the frozen step for every state
        whose first sums fit the working width, both widths, every cycle),
        ``make check-angle-bench`` (unit bench against the frozen module), the
-       placement and global-route trials of run record r33, sign-off ``slack``
+       placement and global-route trials of run record r33, sign-off ``slack`` of run r33
+       (+0.511 ns on the units' worst path)
    * - D2
      - The clock tree stage predicts the global-routed slack of the worst paths about
        1 ns too kindly, so ideas judged at placement are misjudged.

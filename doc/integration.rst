@@ -10,28 +10,30 @@ macros. The core runs on ``clk`` at 120 MHz and the APB on ``pclk`` at 50 MHz,
 asynchronous to each other. Function, ports and registers are defined in the
 Tatoosh-TSA specification and the Tatoosh-TSA interface specification.
 
-Every figure below names the run that gave it. Run r32 (``make signoff`` from a clean
-checkout, the flow built at commit ``a03363d`` and the views and sign-off run at
-``cc13f2e``, the same design) built the routed database and the views that these
-figures describe. It is not signed off. Its sign-off gave SIGNOFF OPEN, with one target
-missed: setup at the slow corner, by 0.262 ns on five endpoints of the header
-collector's CORDIC step (``u_header_collect.u_frequency_angle.cycle_y[6]`` to
-``up_first`` and to ``y[13]`` up to ``y[16]``), -0.799 ns in all. These paths start and
-end inside the block and reach no port, so none of them appears in the Liberty views.
-Hold, recovery, slew, capacitance, clock slew, every port budget, DRC and LVS pass. At
-the flow's own extraction the final report shows -0.529 ns on the same path. Figures at
-the fast corner are estimates, for the reason given under Views. Run r32 rebuilt the
-database of run r31 with the same final figures, and earlier editions of these notes
-gave r31's figures.
+Every figure below names the run that gave it. Run r33 built the routed database and
+the views that these figures describe, with the header collector's CORDIC step
+redesigned. It was started as ``make signoff THREADS=8 SIGNOFF_RELEASE=--release`` from
+a clean clone of commit ``bee166f``, with ``build`` linked to an empty folder. The build
+stopped twice and was continued in place after flow fixes at ``46ba97e``, and no flow
+input changed after that commit. The stages from the routed repair on ran from a clean
+clone at ``80224a7``, which differs from ``46ba97e`` only in documents and own check
+scripts that no stage reads. The sign-off command refuses ``--record`` and
+``--release`` in one run, so sign-off ran on the same build with make's own command
+line and ``--record`` at commit ``fca5312``, which only emptied ``signoff/pending``.
+It gave SIGNOFF PASS at ``tatoosh_tsa``, with every check passed, DRC and LVS among
+them, and every own script passed. The release run with ``--release``
+(``make release``) must follow it as a run of its own and has not been made. Figures
+at the fast corner are estimates, for the reason given under Views. Earlier editions of
+these notes gave r32's figures.
 
 Outline and pins
 ----------------
 
 The die is 2475.84 x 1557.36 um with the long side east-west. The core is 2455.68 x
 1534.68 um, inset by 10.08 um at the west and east edges and by 11.34 um at the south
-and north edges (r32, floorplan report). Pin positions below are the pin centres,
+and north edges (r33, floorplan report). Pin positions below are the pin centres,
 measured from the die's southwest corner along the edge (y on the west and east edges,
-x on the north and south edges), as read from the LEF of r32.
+x on the north and south edges), as read from the LEF of r33.
 
 .. list-table::
    :header-rows: 1
@@ -80,9 +82,9 @@ x on the north and south edges), as read from the LEF of r32.
      - 75.6 per supply
 
 Signal pins are 0.20 um wide and reach 0.72 um into the die, at a pitch of two
-routing tracks of their layer. In the LEF of r32 every one of the 121 pins on the west
+routing tracks of their layer. In the LEF of r33 every one of the 121 pins on the west
 and east edges is on Metal3 and every one of the 107 pins on the north and south edges
-on Metal4. The LEF check of r32 (``views_lef.txt``) found the size equal to the die,
+on Metal4. The LEF check of r33 (``views_lef.txt``) found the size equal to the die,
 230 pins for the 230 ports of the database, every signal pin with the layer and shape
 that the database holds, and every interface on the edge and layer of the table.
 
@@ -92,16 +94,16 @@ with its west edge facing its front end and its east edge facing the demapper. T
 ``clk`` pin sits near the southwest corner, so the divider beside the ADC interface
 can reach it with a short wire.
 
-Input capacitance in the slow Liberty view of r32 is at most 0.0315 pF on a signal pin
-(``m_axis_tready``) and 0.020 pF on ``clk``, but 0.152 pF on ``pclk`` and 0.192 pF on
+Input capacitance in the slow Liberty view of r33 is at most 0.0322 pF on a signal pin
+(``s_axis_tdata[19]``) and 0.020 pF on ``clk``, but 0.122 pF on ``pclk`` and 0.125 pF on
 ``test_mode``.
 
 Clocks and resets
 -----------------
 
-The clock figures of r32 are below. Insertion is the late arrival at the latest of all
-14,093 ``clk`` sinks, SRAM clock pins included, measured from the ``clk`` pin by
-``scripts/check_clock_tree.tcl`` (``make check-clock``) on the r32 database. At the
+The clock figures of r33 are below. Insertion is the late arrival at the latest of all
+14,135 ``clk`` sinks, SRAM clock pins included, measured from the ``clk`` pin by
+``scripts/check_clock_tree.tcl`` (``make check-clock``) on the r33 database. At the
 fast corner the same script was given the fast cell and SRAM Liberty in
 ``SLOW_CELL_LIB`` and ``SLOW_MACRO_LIBS`` and the typical or fast SPEF of the views.
 The mean arrivals are midway between early and late, as the port budgets count them.
@@ -114,95 +116,94 @@ The mean arrivals are midway between early and late, as the port budgets count t
      - fast corner (estimate)
      - run and source
    * - insertion, nominal RC
-     - 2.161
-     - 1.183
-     - r32, ``check_clock_tree.tcl`` on ``6_final.spef`` (slow) and
+     - 2.110
+     - 1.108
+     - r33, ``check_clock_tree.tcl`` on ``6_final.spef`` (slow) and
        ``tatoosh_tsa_typ.spef`` (fast)
    * - insertion, maximum or minimum RC
-     - 2.252
-     - 1.120
-     - r32, ``check_clock_tree.tcl`` on ``6_final_slow.spef`` (slow) and
+     - 2.206
+     - 1.052
+     - r33, ``check_clock_tree.tcl`` on ``6_final_slow.spef`` (slow) and
        ``tatoosh_tsa_fast.spef`` (fast)
    * - skew over all sinks, nominal RC
-     - 0.349
-     - 0.273
-     - r32, as insertion at nominal RC
+     - 0.362
+     - 0.227
+     - r33, as insertion at nominal RC
    * - skew over all sinks, maximum or minimum RC
-     - 0.372
-     - 0.245
-     - r32, as insertion at maximum or minimum RC
-   * - mean arrival over all 14,084 ``clk`` registers
-     - 1.967
-     - 0.924
-     - r32 sign-off (``clock_arrival``)
+     - 0.383
+     - 0.206
+     - r33, as insertion at maximum or minimum RC
+   * - mean arrival over all 14,126 ``clk`` registers
+     - 1.917
+     - 0.893
+     - r33 sign-off (``clock_arrival``)
    * - mean arrival at the 150 symbol input registers
-     - 2.004
-     - 0.972
-     - r32, ``views_func.txt``
+     - 1.978
+     - 0.945
+     - r33, ``views_func.txt``
    * - mean arrival at the 76 registers behind ``m_axis_tready``
-     - 2.045
-     - 0.974
-     - r32, ``views_func.txt``
+     - 1.835
+     - 0.858
+     - r33, ``views_func.txt``
    * - mean arrival at the 66 egress output registers
-     - 2.041
-     - 0.970
-     - r32, ``views_func.txt``
+     - 1.835
+     - 0.857
+     - r33, ``views_func.txt``
    * - clock tree path of ``clk`` in the Liberty views, min to max
-     - 1.669 to 2.090
-     - 0.779 to 1.053
-     - r32 views
+     - 1.632 to 2.046
+     - 0.750 to 0.988
+     - r33 views
    * - mean arrival over all 680 ``pclk`` registers
-     - 1.403
-     - 0.599
-     - r32 sign-off (``clock_arrival``)
+     - 1.513
+     - 0.656
+     - r33 sign-off (``clock_arrival``)
    * - mean arrival at the 417 APB input registers
-     - 1.273
-     - 0.536
-     - r32, ``views_func.txt``
+     - 1.382
+     - 0.594
+     - r33, ``views_func.txt``
    * - mean arrival at the 34 APB output registers
-     - 1.330
-     - 0.558
-     - r32, ``views_func.txt``
+     - 1.494
+     - 0.641
+     - r33, ``views_func.txt``
    * - clock tree path of ``pclk`` in the Liberty views, min to max
-     - 0.922 to 1.434
-     - 0.418 to 0.681
-     - r32 views
+     - 1.051 to 1.545
+     - 0.485 to 0.722
+     - r33 views
 
-The skew of r32 is within the specification's limit of 0.6 ns at both corners and
-every RC measured, and ``make check-clock`` passes on the r32 database. At maximum RC
-the earliest sinks (1.880 ns) are the registers of ``u_correlator.pending_theta``
-behind the clock gate ``u_correlator.u_pending_gate``, and the latest (2.252 ns) are
-registers of ``u_slice_decoder.difference_rows`` below the row gate
-(``u_slice_decoder.u_row_gate``, 1,920 sinks). The flow's final report of r32 shows
-the same two extremes at these gates.
+The skew of r33 is within the specification's limit of 0.6 ns at both corners and
+every RC measured, and ``make check-clock`` passes on the r33 database. At maximum RC
+the earliest sinks (1.823 ns) are the registers of ``u_header_collect.sof_symbol`` on
+the tree branch ``clk_branch_2_1`` (1,374 sinks), and the latest (2.206 ns) are
+registers of ``u_header_collect.stream_phase`` on ``clk_branch_1_1`` (1,435 sinks). The
+flow's final report of r33 shows the same two extremes on these branches.
 
-The port registers of each clock lie within 0.147 ns (``clk``) and 0.259 ns (``pclk``)
-of the clock's mean at the slow corner, against limits of 0.5 and 0.6 ns (r32
-sign-off, ``clocks``). The ``pclk`` figure comes from the register behind
-``scan_out[8]`` in mode ``shift``, and is 0.183 ns in mode ``func``. The clock slew at
-the register clock pins is at most 77.6 ps at the typical corner, against 150 ps (r32
-sign-off, ``clocks``).
+In mode ``func`` the port registers of each clock lie within 0.126 ns (``clk``) and
+0.238 ns (``pclk``) of the clock's mean at the slow corner, against limits of 0.5 and
+0.6 ns (r33 sign-off, ``clocks``). In mode ``shift``, where the limit is 1.2 ns, the
+figures are 0.126 ns and 0.238 ns. The clock slew at the register clock pins is at most
+76.2 ps at the typical corner, against 150 ps (r33 sign-off, ``clocks``).
 
 ``clk`` is the ADC clock divided by eight. The budgets of the symbol input and of the
-egress port count from the mean arrival of ``clk`` at the block's registers, 1.967 ns
-after the ``clk`` pin at the slow corner and 0.924 ns at the fast corner (an
-estimate), both from the r32 sign-off. The chip's divider must therefore clock the
-front end's launch registers that much later than it clocks the block's ``clk`` pin,
-at every corner. In the chip's clock tree the ``clk`` pin is a sink with its own
-insertion delay, which the Liberty views carry as the clock tree path of ``clk``. A
-launch that comes later than the block's registers uses up the block's setup slack on
-the symbol input (2.202 ns at the slow corner, r32, port report). A launch that comes
-earlier uses up its hold slack (0.140 ns at the fast corner, r32, port report, an
+egress port count from the mean arrival of ``clk`` at the block's registers, 1.917 ns
+after the ``clk`` pin at the slow corner and 0.893 ns at the fast corner (an estimate),
+both from the r33 sign-off. The chip's divider must therefore clock the front end's
+launch registers that much later than it clocks the block's ``clk`` pin, at every
+corner. In the chip's clock tree the ``clk`` pin is a sink with its own insertion delay,
+which the Liberty views carry as the clock tree path of ``clk``. A launch that comes
+later than the block's registers uses up the block's setup slack on the symbol input
+(1.842 ns at the slow corner, r33 sign-off, port report). A launch that comes earlier
+uses up its hold slack (0.172 ns at the fast corner, r33 sign-off, port report, an
 estimate) plus the front end's minimum clock-to-output, which the constraints take as
-zero. The demapper's registers on ``m_axis`` must be clocked the same way, and there
-the setup slack of ``m_axis_tready`` is the smaller margin (0.660 ns at the slow
-corner, r31 sign-off). The block's own insertion stays 0.448 ns below the cap of 2.7 ns
-that matches the front end's launch registers (2.252 ns at maximum RC, r32).
+zero. The demapper's registers on ``m_axis`` must be clocked the same way. There the
+setup slack at the slow corner is 1.096 ns on ``m_axis_tready`` and 2.587 ns on the
+egress outputs (r33 sign-off, port report). The block's own insertion stays 0.494 ns
+below the cap of 2.7 ns that matches the front end's launch registers (2.206 ns at
+maximum RC, r33).
 
 ``pclk`` comes from the chip's APB clock at 50 MHz and needs no relation to ``clk``,
 since every crossing is synchronized inside the block. Its budgets count from the mean
-``pclk`` arrival (1.403 ns at the slow corner and 0.599 ns at the fast corner as an
-estimate, r32 sign-off), so the APB master's registers must be clocked that much after
+``pclk`` arrival (1.513 ns at the slow corner and 0.656 ns at the fast corner as an
+estimate, r33 sign-off), so the APB master's registers must be clocked that much after
 the ``pclk`` pin.
 
 Both resets are low active, may be asserted at any time, alone or together, and are
@@ -247,14 +248,16 @@ the APB. Because the minimum external delays are zero, an input meets hold when 
 hold plus the hold uncertainty of 0.05 ns is at most the mean arrival, and an output
 when its minimum clock-to-output exceeds the mean arrival by at least 0.05 ns.
 
-The table gives the worst pin of each interface in the Liberty views of r32
+The table gives the worst pin of each interface in the Liberty views of r33
 (``views_liberty.txt``, outputs loaded with 0.025 pF on ``m_axis`` and 0.015 pF on APB,
-as in the constraints) and the worst slack of the same ports at sign-off, which includes
-derates, uncertainty and the budgets. The ``m_axis`` output slacks are the ``slack``
-items of the r32 sign-off run. The ``s_axis`` and APB input slacks come from a port
-report, a timing report of the ports in OpenROAD on the r32 sign-off run's Liberty,
-parasitics and effective constraints of each corner. The two pairs marked r31 are
-from the r31 sign-off and were not measured again on r32.
+as in the constraints) and the worst slack of the same ports with derates, uncertainty
+and the budgets, setup at the slow corner and hold at the fast corner. The slacks come
+from the port report (``make port-report``, ``scripts/port_report.tcl``), which times
+the ports of each interface on the r33 sign-off run's layout, parasitics and effective
+constraints of each corner, once with the Liberty that the flow and the views read
+(hand-off) and once with the Liberty that sign-off reads. Its sign-off figures equal the
+sign-off's own ``slack`` items wherever those name a port, and the report fails when
+one differs by more than 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -263,53 +266,62 @@ from the r31 sign-off and were not measured again on r32.
      - budget
      - slow view (ns)
      - fast view, estimate (ns)
-     - sign-off slack (ns), setup at slow, hold at fast (estimate)
+     - setup slack at slow, hand-off and sign-off (ns)
+     - hold slack at fast (estimate), hand-off and sign-off (ns)
    * - ``s_axis`` inputs
      - 3.3 ns input delay
-     - setup 0.393, hold 0.936
-     - setup -0.115, hold 0.634
-     - 2.202, 0.140
+     - setup 0.798, hold 0.841
+     - setup 0.043, hold 0.584
+     - 1.761, 1.842
+     - 0.130, 0.172
    * - ``m_axis_tready``
      - 4.2 ns input delay
-     - setup 0.995, hold 0.773
-     - setup 0.273, hold 0.507
-     - 0.660, 0.301 (r31)
+     - setup 0.619, hold 1.046
+     - setup 0.114, hold 0.570
+     - 1.003, 1.096
+     - 0.162, 0.203
    * - ``m_axis`` outputs
      - 4.2 ns output delay
-     - clock-to-output 3.976, minimum 2.699
-     - clock-to-output 1.714, minimum 1.208
-     - 1.878, 0.181
+     - clock-to-output 3.239, minimum 2.479
+     - clock-to-output 1.344, minimum 1.132
+     - 2.585, 2.587
+     - 0.137, 0.140
    * - APB inputs
      - 9 ns input delay
-     - setup 6.999, hold 0.018
-     - setup 2.296, hold 0.112
-     - 1.803, 0.320
+     - setup 7.705, hold 0.240
+     - setup 2.469, hold 0.229
+     - 0.802, 0.954
+     - 0.216, 0.248
    * - APB outputs
      - 9 ns output delay
-     - clock-to-output 2.804, minimum 2.101
-     - clock-to-output 1.108, minimum 0.871
-     - 8.794, 0.238 (r31)
+     - clock-to-output 2.368, minimum 1.865
+     - clock-to-output 0.992, minimum 0.827
+     - 9.338, 9.342
+     - 0.136, 0.139
 
-The worst pins in the r32 views are ``s_axis_tvalid`` (setup, slow) or
-``s_axis_tdata[34]`` (setup, fast) and ``s_axis_tkeep[1]`` (hold, slow) or
-``s_axis_tdata[6]`` (hold, fast), ``m_axis_tdata[8]`` (clock-to-output) and
-``m_axis_tuser[2]`` (minimum), ``apb_paddr[10]`` (setup) and ``apb_pwdata[20]`` (hold),
-and ``apb_prdata[15]`` (clock-to-output) and ``apb_prdata[7]`` (minimum, slow) or
-``apb_prdata[1]`` (minimum, fast). For example, the symbol input at the slow corner
-needs 0.393 ns of setup plus the mean ``clk`` arrival of 1.967 ns, so 2.360 ns of the
-4.783 ns, which leaves 2.423 ns before derates. The r32 port report finds 2.202 ns
-with them.
+The worst pins in the r33 views are ``s_axis_tdata[18]`` (setup) and
+``s_axis_tdata[16]`` (hold, slow) or ``s_axis_tdata[11]`` (hold, fast),
+``m_axis_tdata[11]`` (clock-to-output) and ``m_axis_tdata[14]`` (minimum),
+``apb_paddr[4]`` (setup) and ``apb_penable`` (hold), and ``apb_prdata[25]``
+(clock-to-output) and ``apb_prdata[0]`` (minimum). For example, the symbol input at the
+slow corner needs 0.798 ns of setup plus the mean ``clk`` arrival of 1.917 ns, so 2.715
+ns of the 4.783 ns, which leaves 2.068 ns before derates. The r33 port report finds
+1.842 ns with them at sign-off.
 
-The views are characterised from the kit's cell Liberty (revision 0.1.4), which the
-flow reads. The sign-off command reads the OpenROAD platform's copies of the same
-libraries (revision 0.1.3), whose delays are lower. On the r32 views the worst internal
-setup slack at the slow corner is -0.529 ns, from
-``u_header_collect.u_frequency_angle.cycle_y[6]_reg`` to ``up_first_reg``
-(``views_func.txt``), the same figure as the flow's final report. Sign-off finds
--0.262 ns on that path, so the views are the more pessimistic. From the launching
-clock pin to ``up_first_reg/D`` the path takes 8.226 ns with the kit's Liberty and
-7.972 ns at sign-off, 3.1% less (r32, a timing report of the path on the views'
-Liberty and SPEF, against the sign-off setup report).
+The views are characterised from the kit's cell Liberty (revision 0.1.4), which the flow
+reads. The sign-off command reads the OpenROAD platform's copies of the same libraries
+(revision 0.1.3), whose delays are lower. On the r33 views the worst internal setup
+slack at the slow corner is -0.035 ns, from
+``u_slice_decoder.level_magnitude[0][31]_reg`` to ``row_best_magnitude[0][6]_reg``
+(``views_func.txt``), the same figure as the flow's final report. Sign-off finds 0.205
+ns at its worst setup endpoint at the slow corner (r33 sign-off, ``slack``), and the
+views' worst path has 0.222 ns with the platform's Liberty, so the views are the more
+pessimistic. From the launching clock pin to ``row_best_magnitude[0][6]_reg/D`` that
+path takes 7.817 ns with the kit's Liberty and 7.582 ns with the platform's, 3.0% less
+(r33, timing reports of the path on the sign-off run's layout, parasitics and
+constraints at the slow corner, once with each Liberty). The worst setup path from or to
+a register of the header angle units has 0.221 ns with the kit's Liberty and 0.511 ns at
+sign-off (r33, port report, the lower of ``angle_units_from`` and ``angle_units_to``).
 
 Power
 -----
@@ -321,15 +333,15 @@ to TopMetal1, and Metal5 straps cross the SRAMs' Metal4 supply pins. The chip gr
 connects from above with horizontal TopMetal2 straps crossing every TopMetal1 strap,
 with TopVia2 at each crossing. TopMetal2 is free over the whole block.
 
-The block's static drop at r32 is 0.196% on ``VDD`` (2.36 mV) and 0.104% on ``VSS``
-(1.24 mV), on the sustained workload's activity at the typical corner (156.1 mW, about
-130 mA at 1.2 V), with ideal supplies on all 33 pin shapes of each rail (r32 sign-off,
+The block's static drop at r33 is 0.152% on ``VDD`` (1.82 mV) and 0.136% on ``VSS``
+(1.63 mV), on the sustained workload's activity at the typical corner (156.7 mW, about
+131 mA at 1.2 V), with ideal supplies on all 33 pin shapes of each rail (r33 sign-off,
 ``power`` and ``ir``). The drops of the block and the chip add, and the requirement of
 2.5% a rail covers their sum. The specification allots the block 0.5% a rail, so the
-chip's grid, from its supply pads to the block's TopMetal1 straps, may drop at most
-2.0% at each instance. With the block's measured drop at r32 the sum would stay within
-2.5% up to a chip drop of 2.30% on ``VDD`` and 2.40% on ``VSS``, but the allotment is
-what the chip should design to.
+chip's grid, from its supply pads to the block's TopMetal1 straps, may drop at most 2.0%
+at each instance. With the block's measured drop at r33 the sum would stay within 2.5%
+up to a chip drop of 2.35% on ``VDD`` and 2.36% on ``VSS``, but the allotment is what
+the chip should design to.
 
 Because the block's figure takes each strap as ideal over its length, the drop along
 a strap between the chip's vias belongs to the chip's share. A TopMetal2 pitch that
@@ -347,32 +359,32 @@ the north edge.
 
    * - chain
      - clock
-     - flip-flops (r32)
+     - flip-flops (r33)
      - ports
-   * - 0, 2, 4 and 6
+   * - 0 and 4
      - ``clk``
-     - 1,760 each
+     - 1,765 each
      - ``scan_in[k]`` to ``scan_out[k]``
-   * - 1, 3, 5 and 7
+   * - 1, 2, 3, 5, 6 and 7
      - ``clk``
-     - 1,761 each
+     - 1,766 each
      - ``scan_in[k]`` to ``scan_out[k]``
    * - 8
      - ``pclk``
      - 680
      - ``scan_in[8]`` to ``scan_out[8]``
 
-The lengths are those stitched by ``flow/scan_chains.tcl`` in r32 (``scan_chains.txt``),
-14,764 flip-flops in all, which are every flip-flop of the r32 netlist (14,635
-``sg13g2_sdfrbpq_1`` and 129 ``sg13g2_sdfrbpq_2``). ``scripts/check_scan_shift.py``
-(``make check-scan``) traced the same lengths in the r32 netlist and shifted 15,340
+The lengths are those stitched by ``flow/scan_chains.tcl`` in r33 (``scan_chains.txt``),
+14,806 flip-flops in all, which are every flip-flop of the r33 netlist (14,770
+``sg13g2_sdfrbpq_1`` and 36 ``sg13g2_sdfrbpq_2``). ``scripts/check_scan_shift.py``
+(``make check-scan``) traced the same lengths in the r33 netlist and shifted 15,382
 bits through the nine chains intact at 25 MHz.
 
 To shift, drive ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and ``presetn`` high,
 and run ``clk`` and ``pclk`` at 25 MHz (40 ns). ``test_mode`` makes the two reset
 synchronizers pass the reset pins straight to the flip-flops, so the resets must stay
 inactive while the chains shift. ``scan_en`` selects the scan input of every
-flip-flop, enables the 69 clock gates (``sg13g2_slgcp_1``, r32) through their test
+flip-flop, enables the 69 clock gates (``sg13g2_slgcp_1``, r33) through their test
 enable and holds the memory enables of every SRAM off. The ``shift`` constraints allow
 10 ns of input and output delay on the chain ports against the mean arrival of each
 chain's clock. In mode ``func`` both ``test_mode`` and ``scan_en`` must be low.
@@ -454,7 +466,7 @@ resistances are set as sign-off sets them (``Cont`` 22.0 ohm, ``Via1`` to ``Via4
 20.0 ohm, ``TopVia1`` 4.0 ohm, ``TopVia2`` 2.2 ohm). That extraction is the typical
 SPEF. The slow and fast SPEF hold the same values under a ``*C_UNIT`` of 1.12 PF and
 0.88 PF, which is how sign-off takes the capacitance at maximum and minimum RC. For
-r32 the three files match those of the sign-off run apart from their date line.
+r33 the three files match those of the sign-off run apart from their date line.
 
 Each Liberty view is written by ``write_timing_model`` in an OpenROAD session of its
 own, from the final database, that corner's cell and SRAM Liberty and that corner's
@@ -467,8 +479,8 @@ marked as an estimate.
 
 The SDC files are written by ``write_sdc`` after the flow's constraints are read on the
 final database with the slow and fast SPEF. The port delays therefore refer to fixed
-register clock pins (``u_apb_regs.config_mask[25]_reg/CLK`` for ``clk`` and
-``u_apb_regs.apb_closed_reg/CLK`` for ``pclk`` at r32), chosen nearest the mean clock
+register clock pins (``u_correlator.pending_theta[6]_reg/CLK`` for ``clk`` and
+``u_apb_regs.prdata_q[7]_reg/CLK`` for ``pclk`` at r33), chosen nearest the mean clock
 arrival at both corners. A last line sets on-chip-variation analysis, which
 ``write_sdc`` leaves out and which the 5% early and late derates need.
 
@@ -487,16 +499,17 @@ The views leave out the following.
   not appear in the models.
 
 Both netlists hold every instance of the layout, filler and antenna cells included
-(253,440 at r32). The netlist with supply pins links with warnings (STA-0201) that the
+(254,151 at r33). The netlist with supply pins links with warnings (STA-0201) that the
 supply pins of filler and antenna cells are not found, and the timer ignores those
-pins. In r32 the first 1,000 warnings, which are all that the tool prints, name only
+pins. In r33 the first 1,000 warnings, which are all that the tool prints, name only
 such cells.
 
-The following was not run on r32.
+The following was not run on r33.
 
 - The Liberty views were read back and one arc of each interface reported, but no
   chip-level timing was run with them against the block's netlist and SPEF.
 - No constraints exist for scan capture, so its timing was not checked.
 - The IR drop of the chip's grid with two instances was not analysed.
-- ``signoff run signoff/tatoosh_tsa.toml --release`` was stopped on r32's build before
-  its verdict, for the reason given in the README's section Release 1.0.
+- The release run (``make release``, which runs ``signoff run signoff/tatoosh_tsa.toml
+  --release`` on its own) had given no verdict on r33's build when these notes were
+  written.

@@ -315,15 +315,17 @@ picture``).
      - 0 (main and extra rules)
      - 69.7% routed, 1.930 mm2 of cells
    * - r33
-     - ``bee166f`` to ``46ba97e`` (one design, flow fixes from the clock tree stage on)
-     - ``make signoff SIGNOFF_RELEASE=--release`` from a clean checkout, stopped twice
-       (``runs/r33_cordic_step.rst``), in detailed routing when this was written
-     - +0.004 (CORDIC) and -0.015 (design) at global route, calibrated estimate
-     - -0.024 at global route
-     - +0.064 at global route
+     - ``bee166f`` to ``46ba97e`` (flow, one design), ``80224a7`` (routed repair on),
+       ``fca5312`` (sign-off)
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS, every own script passes; release bars not yet run
+       (``runs/r33_make_signoff.rst``, ``runs/r33_cordic_step.rst``)
+     - +0.205 (sign-off), CORDIC +0.511 (sign-off); +0.004 (CORDIC) and -0.015 (design) at global route, -0.035 in the
+       flow's final report
+     - 0 (sign-off)
+     - +0.075 (sign-off)
      - none
-     - not run
-     - 70% at global route, 92,008 logic cells synthesized
+     - 0 (main and extra rules)
+     - 70.2% routed, 1.950 mm2 of cells
    * - r34
      - ``b53f83e`` (trial branch, B without the kept accumulator sums), same flow
      - global route, as r33
@@ -333,3 +335,21 @@ picture``).
      - none
      - not routed
      - 70% at global route
+   * - r35
+     - trial branch of ``80224a7``: each header angle unit fenced whole where r33 placed it
+     - global route, 4 threads (``runs/r33_cordic_step.rst``)
+     - -0.028 (CORDIC, the design's worst) at global route, +0.001 after the clock tree
+     - -0.030 at global route
+     - +0.086 at global route
+     - none
+     - not routed
+     - 70% at global route
+   * - r36
+     - trial branch of ``80224a7``: the two fences side by side
+     - clock tree, 4 threads, then stopped (``runs/r33_cordic_step.rst``)
+     - -0.065 (CORDIC) after the clock tree
+     - 
+     - 
+     - 
+     - not routed
+     - 

@@ -284,17 +284,83 @@ its new nets to the router. The incremental router now starts ahead of the repai
 at 60.0%), and the router's estimate read -1.069 ns (r33) and -0.654 ns (r34), in the
 slice decoder and the carrier, with no CORDIC path among the units' worst.
 
-Not finished
-------------
+Fences around the angle units (r35, r36)
+----------------------------------------
 
-Detailed routing of r33 ended with no violation and 5,192,411 um of wire in 58
-minutes. On its extraction, with the slow corner's capacitance and before the routed
-repair, the worst paths that start or end in a CORDIC read -0.071 ns
-(``u_frequency_angle.scaled[11]`` to the collector's ``stream_phase[23]``, 50 cells,
-1,030 um) and -0.006 ns (``second`` to ``scaled[31]``), and the step's own paths
-+0.13 ns or more (probe on ``5_2_detail_route.odb``). The routed repair's own report,
-on 1.21 times the extracted capacitance, reads -1.500 ns for the design (slice
-decoder) and -0.314 ns for the collector (its SOF products). The routed repair,
-recovery stage, views, sign-off with the release bars and own scripts are still to
-run, so the sign-off slack of the new step is not known, and the README's figures stay
-r32's. r34 was a trial to global route and is not continued.
+Two further changes tested the reading above, that the CORDIC paths are long because
+each unit is spread out. Synthesis gave every cell of the two units its instance's
+name (``rename -enumerate`` before flattening), so that a fence could hold a whole
+unit. Global placement fenced each unit at a cell density of 0.55, 271 x 272 um for
+the frequency unit and 265 x 272 um for the phase unit, and buffers that later stages
+added on a unit's own nets joined its fence before each legalization (1,017 and 53
+after placement in r35). Buffering a net into or inside a fence stopped timing-driven
+placement with RSZ-2008, so those nets were left unbuffered in global placement, and
+the 112 of them with over 12 loads, which then read about -25 ns and took every net
+weight, were left out of its timing. Both trials ran from branches of ``80224a7`` at
+4 threads. The changes of r35 are ``runs/r35_fence_trial.diff`` (``git diff`` from
+``80224a7``), and r36 differs only in the frequency fence's centre, at 0.570 and 0.749
+of the core's width and height.
+
+- r35 centred each fence where r33 had placed the unit's registers.
+- r36 put the two fences side by side at the phase unit's place, since the collector
+  adds both units' outputs into the start phase.
+
+.. list-table:: Worst path from or to a CORDIC register, calibrated estimate
+   :header-rows: 1
+
+   * - run
+     - after placement (ns)
+     - after the clock tree (ns)
+     - path after the clock tree, depth, length
+   * - r33 (no fence)
+     - +0.010
+     - +0.032
+     - ``negated`` to the collector's ``stream_phase_ahead[22]``, 43 cells, 1,141 um
+   * - r35 (fences in place)
+     - -0.040
+     - +0.001
+     - ``u_phase_angle.flip`` to ``x[12]``, 40 cells, 1,483 um
+   * - r36 (fences side by side)
+     - -0.025
+     - -0.065
+     - ``u_frequency_angle.angle[15]`` to the collector's ``stream_phase_ahead[23]``,
+       48 cells, 1,990 um
+
+The fences held (in r35, 3,641 cells of the frequency unit within 268 x 268 um), but
+the paths inside them still ran over 600 to 1,500 um, because a path of 35 to 44
+cells zigzags across the unit, and ``flip`` and the cycle copies reach every bit.
+Inside r36's fences the step's paths shortened to 600 to 800 um with about the same
+slack (-0.012 to +0.019 ns), while the paths into the collector grew to 2,000 um. So
+the unit's spread is not what limits the step. Its depth is: 30 to 44 cells, with
+about 0.19 ns a cell, fill the cycle at any placement that this floorplan allows. r36
+was stopped after the clock tree. After global route r35 read -0.028 ns on the same path as after the clock tree (``u_phase_angle.flip`` to ``x[12]``, 40 cells, 1,500 um), the design's worst, with no overflow and 70% of the core, against r33's +0.004 ns.
+
+Neither change was kept. The figures that the margin target of +0.42 ns asks for
+stay those of r33: +0.010 ns after placement, +0.032 ns after the clock tree and
++0.004 ns after global route. The target would need the step to lose some ten cells
+of depth, which only another change of the RTL can give.
+
+Sign-off
+--------
+
+The sign-off of r33 (``runs/r33_make_signoff.rst``) passed setup at the slow corner
+with +0.205 ns, in the slice decoder. The worst path from or to a CORDIC register has
++0.511 ns at sign-off, from ``u_frequency_angle.cycle_x[4]`` to ``scaled[6]``, and
++0.221 ns on the kit's Liberty, which the flow and the views read (``make port-report``
+on r33's sign-off folder, ``angle_units`` lines). r32's step read -0.262 ns at sign-off.
+
+.. list-table:: Worst path from or to a CORDIC register
+   :header-rows: 1
+
+   * - stage
+     - r32 (frozen step)
+     - r33 (new step)
+   * - after the clock tree, calibrated estimate
+     - -0.245
+     - +0.032
+   * - after global route and its repair
+     - -0.686 (router's estimate)
+     - +0.004 (calibrated estimate)
+   * - sign-off
+     - -0.262
+     - +0.511

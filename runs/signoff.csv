@@ -4,16 +4,16 @@ tatoosh_tsa,bench_decision_latency_cycles,60
 tatoosh_tsa,bench_derotate_latency_cycles,16
 tatoosh_tsa,bench_relock_symbols,218
 tatoosh_tsa,bench_symbols_per_cycle,2
-tatoosh_tsa,cell_area_um2,1.93047e+06
+tatoosh_tsa,cell_area_um2,1.95041e+06
 tatoosh_tsa,core_area_um2,3.76868e+06
 tatoosh_tsa,die_area_um2,3.85577e+06
-tatoosh_tsa,excepted_endpoints,12044
+tatoosh_tsa,excepted_endpoints,12024
 tatoosh_tsa,exceptions,18
-tatoosh_tsa,hold_slack_ns,0.052548
+tatoosh_tsa,hold_slack_ns,0.075025
 tatoosh_tsa,max_delays_ns,8.333
 tatoosh_tsa,period_ns,8.333
-tatoosh_tsa,power_mw,156.061
-tatoosh_tsa,setup_slack_ns,-0.261815
-tatoosh_tsa,synth_cells,90016
-tatoosh_tsa,timed_endpoints,69105
-tatoosh_tsa,wire_length_um,5.15017e+06
+tatoosh_tsa,power_mw,156.657
+tatoosh_tsa,setup_slack_ns,0.205148
+tatoosh_tsa,synth_cells,92038
+tatoosh_tsa,timed_endpoints,69263
+tatoosh_tsa,wire_length_um,5.20137e+06

@@ -10,85 +10,86 @@ replay buffer holds the raw symbols until each frame is decided, and a context S
 keeps each slice's carrier state between its frames. It is one flat block on IHP
 SG13G2 with five SRAM macros, at 120 MHz, controlled over APB4 at 50 MHz.
 
-![floorplan of run r32 by unit](runs/layout_floorplan_r32.png)
+![floorplan of run r33 by unit](runs/layout_floorplan_r33.png)
 
-Placed cells of run r32 by unit, with the five SRAMs and the fence of the APB block's
+Placed cells of run r33 by unit, with the five SRAMs and the fence of the APB block's
 core-side registers. Symbols enter on the west edge and leave on the east edge. The
-placed view of r32 is `runs/layout_placed_r32.png`, and its all-layer routed view
-`runs/layout_routed_r32.png`.
+placed view of r33 is `runs/layout_placed_r33.png`, and its all-layer routed view
+`runs/layout_routed_r33.png`.
 
-The design is **not signed off**. Run r32, `make signoff` from a clean checkout
-(record `runs/r32_make_signoff.rst`), gave SIGNOFF OPEN: every check of the sign-off
-command passed, DRC and LVS among them, except setup at the slow corner, missed by
-0.262 ns on five endpoints of the header collector's CORDIC step, inside the block.
-That miss stands in `signoff/pending` with its cause and the attempts made on it.
-Every own script passed. The flow of r32 was built from commit `a03363d`, and its views,
-sign-off and own scripts ran from a clean checkout of `cc13f2e` on the same build; the
-commits between them change only documents.
+The design is **signed off** at run r33, record `runs/r33_make_signoff.rst`. `make
+signoff` from a clean checkout built the routed database, its views and the own checks,
+and the sign-off command on that build gave **SIGNOFF PASS** at `tatoosh_tsa`: every
+check passed, DRC and LVS among them, with `signoff/pending` empty and the figures
+recorded in `runs/signoff.csv`. Every own script passed. The flow of r33 was built from
+commit `bee166f` with flow fixes up to `46ba97e`, its later stages ran from a clean
+checkout of `80224a7`, and the sign-off command ran at `fca5312`. The commits between
+them change only documents, own check scripts and the open items, which no stage reads.
+The release bars have not been applied yet (see Release 1.0).
 
-Since r32 the CORDIC step has been redesigned (commit `bee166f`): both outcomes of its
-second micro-rotation are summed from the registers in carry-save rows, with outputs
-proved equal to the frozen step's (`make check-angle-proof`, `make check-angle-bench`).
-Placement now estimates wires at the slow corner's capacitance, which predicts r32's
-sign-off slack within 0.17 ns on its 20 worst endpoints (record
-`runs/r33_cordic_step.rst`). Run r33, `make signoff SIGNOFF_RELEASE=--release` from a
-clean checkout with the new step, passed detailed routing without a violation, with the
-worst path that starts or ends in a CORDIC at +0.004 ns after global route (r32's step on the same
-estimate: -0.245 ns after the clock tree), short of the +0.42 ns margin set for them.
-It is not finished, so every figure below is still r32's.
+The CORDIC step of the header collector was redesigned after r32 (commit `bee166f`):
+both outcomes of its second micro-rotation are summed from the registers in carry-save
+rows, and its outputs are proved equal to the frozen step's (`make check-angle-proof`,
+`make check-angle-bench`). Placement now estimates wires at the slow corner's
+capacitance, which predicts r32's sign-off slack within 0.17 ns on its 20 worst
+endpoints. In r33 the worst path that starts or ends in a CORDIC has +0.010 ns after
+placement, +0.032 ns after the clock tree, +0.004 ns after global route and
++0.511 ns at sign-off, against -0.245 ns (clock tree, same estimate) and
+-0.262 ns (sign-off) for r32's step. The margin of +0.42 ns that was set for these paths
+after global route is not met. Fences that hold each unit whole (trials r35 and r36)
+did not raise it, because the paths are 30 to 44 cells deep wherever the cells lie
+(record `runs/r33_cordic_step.rst`).
 
 ## Targets and results
 
-Figures are from run r32, its sign-off command (`runs/signoff.csv` holds its recorded
+Figures are from run r33, its sign-off command (`runs/signoff.csv` holds its recorded
 figures) and its own scripts, unless the row names another source.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock setup, slow corner, 5% OCV, 250 ps uncertainty | no negative slack at 8.333 ns (clk), 20 ns (pclk) | -0.262 ns on 5 of 29,849 endpoints of the header CORDIC's step (clk, func), -0.799 ns in all (open); pclk and mode shift met (1.602 ns in shift) | sign-off `slack` |
-| recovery and removal of the reset trees | no negative slack | 1.155 ns and 0.758 ns at the slow corner | sign-off `slack` |
-| hold, every corner, 50 ps | no violation | 0.053 ns at the fast corner, 0.130 ns typical, 0.222 ns slow | sign-off `slack` |
-| port budgets (3.3, 4.2 and 9 ns) and skew at port registers | as specified | met; port registers within 0.147 ns (clk) and 0.259 ns (pclk) of the mean at the slow corner | sign-off `sdc`, `clocks` |
-| clock insertion and skew, every `clk` sink, SRAM clock pins included, slow corner, maximum RC | 2.7 ns and 0.6 ns | 2.252 ns and 0.372 ns over 14,093 sinks; the sign-off command's own skew figure is 0.445 ns, at a mean register arrival of 1.967 ns | `make check-clock`, sign-off `clocks` |
-| clock slew at the registers | 150 ps at the typical corner | 77.6 ps | sign-off `clocks` |
+| core clock setup, slow corner, 5% OCV, 250 ps uncertainty | no negative slack at 8.333 ns (clk), 20 ns (pclk) | 0.205 ns (clk, func, `u_slice_decoder.level_magnitude[0][17]` to `row_best_negative[0]`); every path from or to a header CORDIC +0.511 ns; mode shift 1.826 ns | sign-off `slack`; `make port-report` for the CORDIC |
+| recovery and removal of the reset trees | no negative slack | 1.182 ns and 1.130 ns at the slow corner | sign-off `slack` |
+| hold, every corner, 50 ps | no violation | 0.075 ns at the fast corner, 0.111 ns typical, 0.180 ns slow | sign-off `slack` |
+| port budgets (3.3, 4.2 and 9 ns) and skew at port registers | as specified | met; port registers within 0.126 ns (clk) and 0.238 ns (pclk) of the mean at the slow corner | sign-off `sdc`, `clocks` |
+| clock insertion and skew, every `clk` sink, SRAM clock pins included, slow corner, maximum RC | 2.7 ns and 0.6 ns | 2.206 ns and 0.383 ns over 14,135 sinks; the sign-off command's own skew figure is 0.446 ns, at a mean register arrival of 1.917 ns | `make check-clock`, sign-off `clocks` |
+| clock slew at the registers | 150 ps at the typical corner | 76.2 ps | sign-off `clocks` |
 | throughput | 2 symbols a cycle | 2.000 | sign-off `bench`, `test=workload` |
 | derotate and scale latency | exactly 16 cycles | 16 in every beat of every run | sign-off `bench` |
 | last header symbol to decision | at most 64 cycles | 60 | sign-off `bench` |
 | relock of a restored slice, reset configuration | at most 1,440 symbols | 218 over 47 restored frames, no warm-up | sign-off `bench`, `test=relock` |
 | header decode at 10 dB Es/N0 | every header right | 50 of 50 across the acquisition range and every quadrant | sign-off `bench`, `test=header_noise` |
 | fanout of derotation and correlator flops after placement | at most 24 | 23 | `make check-fanout` |
-| slew, capacitance and fanout | Liberty and SDC limits | met, clock tree included; worst 0.342 ns of 0.595 ns and 270.7 fF of 300 fF | sign-off `electrical` |
-| outline | 1.6:1, 54% at RTL freeze | core 2455.68 x 1534.68 um (1.600), die 3,855,774 um2; 62.33% at the floorplan after the second header estimate | sign-off `placement`, `make check-floorplan` (also in CI) |
-| size | about 32,000 cells | 89,964 logic cells synthesized, 14,764 flops (`N_HYP` = 2), against the size check's 96,000 (1.5 times the limits' 64,000); 117,207 cells after routing, 69.7% of the core. The planned size is corrected to 92,000 logic cells, r33's synthesis with the redesigned step (specification, section Size) | sign-off `size`, `placement` |
+| slew, capacitance and fanout | Liberty and SDC limits | met, clock tree included; worst 0.320 ns of 0.595 ns and 274 fF of 300 fF | sign-off `electrical` |
+| outline | 1.6:1, 54% at RTL freeze | core 2455.68 x 1534.68 um (1.600), die 3,855,774 um2; 62.89% at the floorplan | sign-off `placement`, `make check-floorplan` (also in CI) |
+| size | about 32,000 cells | 91,982 logic cells synthesized, 14,806 flops (`N_HYP` = 2), against the size check's 96,000 (1.5 times the limits' 64,000); 119,353 cells after routing, 70.2% of the core. The planned size is corrected to 92,000 logic cells (specification, section Size) | sign-off `size`, `placement` |
 | line and branch coverage | 90% | 99.7% and 98.3% | sign-off `coverage` |
-| mutants caught | 85% and 70% | 93% (28 of 30) and 80% (16 of 20), the six survivors listed in the verification notes | sign-off `mutants` |
-| gate-level simulation, equivalence, RTL comparison | every run passes, proved equal | pass (the RTL comparison rests 277 of 46,234 points on random cycles) | sign-off `gatesim`, `equiv`, `rtl` |
-| static IR drop | 2.5% a rail, 0.5% of it the block's | 0.196% (`VDD`, 2.36 mV) and 0.104% (`VSS`), at 156.1 mW on the workload | sign-off `ir`, `power` |
-| scan shift through every chain | nine chains intact | 15,340 bits through nine chains at 25 MHz | `make check-scan` |
+| mutants caught | 85% and 70% | 90% (27 of 30) and 80% (16 of 20), the seven survivors listed in the verification notes | sign-off `mutants` |
+| gate-level simulation, equivalence, RTL comparison | every run passes, proved equal | pass (the RTL comparison rests 286 of 46,360 points on random cycles) | sign-off `gatesim`, `equiv`, `rtl` |
+| static IR drop | 2.5% a rail, 0.5% of it the block's | 0.152% (`VDD`, 1.82 mV) and 0.136% (`VSS`), at 156.7 mW on the workload | sign-off `ir`, `power` |
+| scan shift through every chain | nine chains intact | 15,382 bits through nine chains at 25 MHz | `make check-scan` |
 | DRC, LVS | clean | 0 violations over 862 rules of the kit's main and extra decks (SRAM macros as black boxes, density not checked); LVS clean | sign-off `drc`, `lvs` |
 
 ## Release 1.0
 
-Release 1.0 is **not signed off**. The release run is r32, `make signoff` at commit
-`cc13f2e` on the build of `a03363d` (the same design and flow), with SIGNOFF OPEN and
-every own script passing. One miss stands after more than three different attempts, so
-`signoff run signoff/tatoosh_tsa.toml --release`, which allows nothing open, cannot
-pass. It was started on r32's build and stopped after its first five checks, because
-its DRC alone takes about three hours on this machine, so it has no verdict. Closed since r20: hold,
-slew and capacitance (repaired again at the end of the recovery stage, on sign-off's RC
-of each corner), the APB read path (its single-strength gates sized), clock slew (a
-clock leaf on each side of a gap), the recovery of the reset trees, and DRC and LVS on
-the final GDS. Open:
+Release 1.0 is **not made yet**. Its candidate is run r33, which gave SIGNOFF PASS
+with every own script passing. The release bars, `signoff run signoff/tatoosh_tsa.toml --release`, where nothing may be
+open, have not been applied. The sign-off command refuses them in the run that writes
+the record, and compares a release run's figures with the record, so they need a run
+of their own after r33's (`make release`, on r33's build, about 2.5 hours with DRC).
+Until that run passes, the hand-off is r33's database and views, signed off but not
+released.
 
-| miss | best figure | attempts | cause |
+Closed since r32: setup in the header CORDIC's step (+0.511 ns at sign-off
+after the redesign, -0.262 ns before), and the estimate that placement makes of the
+routed slack. Open:
+
+| item | figure | attempts | cause |
 |---|---|---|---|
-| setup in the header CORDIC's step | -0.074 ns (r15, on r12's database); r31 and r32 -0.262 ns | recovery-stage sizing (r14, r15), useful skew (r18), start registers in the RTL (r20), regions (r23, r24), timing-driven placement weights (r22, r31), buffers beside weak gates (r29, r30, r31) | two micro-rotations a cycle form a path of 43 gates and buffers after the launching flip-flop, most of them gates with no stronger cell in the library, over about 830 um of wire; the decision uses 60 of its 64 cycles, so the step cannot take a third cycle |
+| release bars (`--release`) | not run | none | the run must follow r33's recording run on its build |
+| margin of +0.42 ns on every path from or to a CORDIC after global route | +0.004 ns (r33) | the redesigned step (r33, r34), fences around each unit (r35, r36) | the step's paths are 30 to 44 cells deep at about 0.19 ns a cell |
 
-The step has since been redesigned (see above), and run r33, which is to be the
-release run with `SIGNOFF_RELEASE=--release`, was in its routed repair when this was
-written. Until it ends, the hand-off goes on from the routed database of r32. Its miss starts and ends inside
-the block, so the views carry no part of it. `make views` builds them into
-`build/flow/views` from the final database (integration notes, section Views, with
-r32's figures):
+`make views` builds the views into `build/flow/views` from the final database
+(integration notes, section Views, with r33's figures):
 
 | view | file | for |
 |---|---|---|
@@ -106,8 +107,8 @@ programming of the block.
 
 The test command is `bash .ci/run`. It runs the sign-off command's function checks
 (lock, design, bench, coverage and mutants), the reference model's self-test, a
-four-state reset check, the header angle unit's bench against the frozen step and the
-self-tests of its bench and proof, the flow through global placement with its constraint,
+four-state reset check, the header angle unit's bench against the frozen step, the
+self-tests of its bench and proof and its replay of a surviving mutant, the flow through global placement with its constraint,
 grid and floorplan checks, the sign-off's early run on the placed database, and the
 floorplan check on a deliberately broken database.
 
@@ -117,8 +118,10 @@ floorplan check on a deliberately broken database.
 | `make cts`, `make global_route`, `make detail_route` | clock tree and routing |
 | `make eco`, `make recovery`, `make gds` | repair on the routed parasitics; on the repaired parasitics, sizing of the reset trees and the worst setup paths of each clock, buffers beside weak gates on the worst failing clk paths, slew and capacitance repair, and hold repair at the fast corner's RC; final database and GDS |
 | `make views` | the hand-off views in `build/flow/views` (see Release 1.0) |
-| `make signoff` | all of the above, the sign-off command on every check with `--record` (and the release bars with `SIGNOFF_RELEASE=--release`), then the own checks and their self-tests |
-| `make checks`, `make checks-selftest` | scan shift simulation, four-state reset check, clock insertion and skew, fanout, and the header angle unit's proof and bench against the frozen step; each seen to fail on a bad input |
+| `make signoff` | all of the above, the sign-off command on every check with `--record`, then the own checks and their self-tests |
+| `make release` | the sign-off command with the release bars (`--release`) on the same build, in a run of its own after `make signoff` |
+| `make port-report` | the worst slack of each interface and of the header angle units on a finished sign-off run, with the sign-off's and the views' Liberty |
+| `make checks`, `make checks-selftest` | scan shift simulation, four-state reset check, clock insertion and skew, fanout, and the header angle unit's proof and bench against the frozen step; each seen to fail on a bad input, and the unit bench on the mutant that survived r33's draw |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan, pin, layer, scan chain and APB fence targets, and the same check on a broken database |
 | `make ci-place`, `make early` | the CI part of the flow and the sign-off early run |
 | `make floorplan-picture`, `make picture` | the floorplan by unit and the layout pictures |
@@ -128,8 +131,8 @@ A stage is redone only when the content of one of its inputs (scripts, constrain
 RTL, design file and flow settings) has changed, since stages depend on checksum
 stamps in `build/flow/inputs`, so a new checkout reuses a cached build. `build/` may
 be a link to a cache folder, and every result is rebuilt from the committed files.
-Set `THREADS` to pin the thread count (default 8, which runs r10, r12, r22, r31 and r32 used;
-r20 used 7).
+Set `THREADS` to pin the thread count (default 8, which runs r10, r12, r22, r31, r32 and r33
+used; r20 used 7).
 `FLOW_DIR` selects the run folder.
 
 ## Tools
@@ -141,8 +144,8 @@ r20 used 7).
 - The IHP SG13G2 PDK under `$PDK_ROOT/ihp-sg13g2` (standard cells and SRAM macros),
   with the platform's RC settings and extraction rules. The flow and the views read the
   kit's cell Liberty, and the sign-off command reads the OpenROAD platform's copies of
-  an earlier revision of the same libraries, whose cells are faster (3.1% on r32's
-  worst path) (Tatoosh-TSA integration notes, section Port timing).
+  an earlier revision of the same libraries, whose cells are faster (3.0% on the
+  worst path of r33's views) (Tatoosh-TSA integration notes, section Port timing).
 
 ## Layout of the repository
 
