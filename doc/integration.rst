@@ -22,7 +22,10 @@ scripts that no stage reads. The sign-off command refuses ``--record`` and
 line and ``--record`` at commit ``fca5312``, which only emptied ``signoff/pending``.
 It gave SIGNOFF PASS at ``tatoosh_tsa``, with every check passed, DRC and LVS among
 them, and every own script passed. The release run with ``--release``
-(``make release``) must follow it as a run of its own and has not been made. Figures
+(``make release``) followed as run r37 at commit ``10cfcad``, after r33's build folder
+was lost with its machine: it rebuilt that build from the same flow inputs at the same
+thread count, with r33's stage figures and byte-identical layout pictures, and gave
+SIGNOFF PASS with the release bars. The views handed off are r37's, built from it by the same scripts as r33's. Figures
 at the fast corner are estimates, for the reason given under Views. Earlier editions of
 these notes gave r32's figures.
 

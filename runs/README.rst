@@ -317,7 +317,7 @@ picture``).
    * - r33
      - ``bee166f`` to ``46ba97e`` (flow, one design), ``80224a7`` (routed repair on),
        ``fca5312`` (sign-off)
-     - ``make signoff`` from a clean checkout, SIGNOFF PASS, every own script passes; release bars not yet run
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS, every own script passes; release bars in r37
        (``runs/r33_make_signoff.rst``, ``runs/r33_cordic_step.rst``)
      - +0.205 (sign-off), CORDIC +0.511 (sign-off); +0.004 (CORDIC) and -0.015 (design) at global route, -0.035 in the
        flow's final report
@@ -353,3 +353,13 @@ picture``).
      - 
      - not routed
      - 
+   * - r37
+     - ``10cfcad``, the flow inputs of r33
+     - ``make release`` from a clean checkout on a new machine: r33's build rebuilt with
+       r33's stage figures and pictures, release bars SIGNOFF PASS (``runs/r37_release.rst``)
+     - +0.205 (sign-off, as r33); -0.015 at global route
+     - 0 (sign-off)
+     - +0.075 (sign-off)
+     - none
+     - 0 (main rules; the release leaves the extra rules out)
+     - as r33

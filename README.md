@@ -17,15 +17,17 @@ core-side registers. Symbols enter on the west edge and leave on the east edge. 
 placed view of r33 is `runs/layout_placed_r33.png`, and its all-layer routed view
 `runs/layout_routed_r33.png`.
 
-The design is **signed off** at run r33, record `runs/r33_make_signoff.rst`. `make
-signoff` from a clean checkout built the routed database, its views and the own checks,
-and the sign-off command on that build gave **SIGNOFF PASS** at `tatoosh_tsa`: every
-check passed, DRC and LVS among them, with `signoff/pending` empty and the figures
-recorded in `runs/signoff.csv`. Every own script passed. The flow of r33 was built from
-commit `bee166f` with flow fixes up to `46ba97e`, its later stages ran from a clean
-checkout of `80224a7`, and the sign-off command ran at `fca5312`. The commits between
-them change only documents, own check scripts and the open items, which no stage reads.
-The release bars have not been applied yet (see Release 1.0).
+The design is **signed off and released as 1.0** at run r33, record
+`runs/r33_make_signoff.rst`. `make signoff` from a clean checkout built the routed
+database, its views and the own checks, and the sign-off command on that build gave
+**SIGNOFF PASS** at `tatoosh_tsa`: every check passed, DRC and LVS among them, with
+`signoff/pending` empty and the figures recorded in `runs/signoff.csv`. Every own script
+passed. The flow of r33 was built from commit `bee166f` with flow fixes up to `46ba97e`,
+its later stages ran from a clean checkout of `80224a7`, and the sign-off command ran
+at `fca5312`. The commits between them change only documents, own check scripts and the
+open items, which no stage reads. The release bars gave **SIGNOFF PASS** in run r37
+(`make release` at `10cfcad`), which rebuilt r33's build on a new machine with the same
+figures (see Release 1.0).
 
 The CORDIC step of the header collector was redesigned after r32 (commit `bee166f`):
 both outcomes of its second micro-rotation are summed from the registers in carry-save
@@ -43,7 +45,8 @@ did not raise it, because the paths are 30 to 44 cells deep wherever the cells l
 ## Targets and results
 
 Figures are from run r33, its sign-off command (`runs/signoff.csv` holds its recorded
-figures) and its own scripts, unless the row names another source.
+figures) and its own scripts, unless the row names another source. The release run r37
+on the rebuilt build gave the same sign-off figures (`runs/r37_release.rst`).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -51,7 +54,7 @@ figures) and its own scripts, unless the row names another source.
 | recovery and removal of the reset trees | no negative slack | 1.182 ns and 1.130 ns at the slow corner | sign-off `slack` |
 | hold, every corner, 50 ps | no violation | 0.075 ns at the fast corner, 0.111 ns typical, 0.180 ns slow | sign-off `slack` |
 | port budgets (3.3, 4.2 and 9 ns) and skew at port registers | as specified | met; port registers within 0.126 ns (clk) and 0.238 ns (pclk) of the mean at the slow corner | sign-off `sdc`, `clocks` |
-| clock insertion and skew, every `clk` sink, SRAM clock pins included, slow corner, maximum RC | 2.7 ns and 0.6 ns | 2.206 ns and 0.383 ns over 14,135 sinks; the sign-off command's own skew figure is 0.446 ns, at a mean register arrival of 1.917 ns | `make check-clock`, sign-off `clocks` |
+| clock insertion and skew, every `clk` sink, SRAM clock pins included, slow corner, maximum RC | 2.7 ns and 0.6 ns | 2.206 ns and 0.383 ns over 14,135 sinks; the sign-off command's own skew figure is 0.446 ns, at a mean register arrival of 1.917 ns | `make check-clock` on the final database and its slow SPEF, as `make signoff` runs it (its defaults read the clock tree stage's database without parasitics, where r37 gives 2.888 ns and 0.621 ns, over both limits), sign-off `clocks` |
 | clock slew at the registers | 150 ps at the typical corner | 76.2 ps | sign-off `clocks` |
 | throughput | 2 symbols a cycle | 2.000 | sign-off `bench`, `test=workload` |
 | derotate and scale latency | exactly 16 cycles | 16 in every beat of every run | sign-off `bench` |
@@ -71,21 +74,25 @@ figures) and its own scripts, unless the row names another source.
 
 ## Release 1.0
 
-Release 1.0 is **not made yet**. Its candidate is run r33, which gave SIGNOFF PASS
-with every own script passing. The release bars, `signoff run signoff/tatoosh_tsa.toml --release`, where nothing may be
-open, have not been applied. The sign-off command refuses them in the run that writes
-the record, and compares a release run's figures with the record, so they need a run
-of their own after r33's (`make release`, on r33's build, about 2.5 hours with DRC).
-Until that run passes, the hand-off is r33's database and views, signed off but not
-released.
+Release 1.0 is **made** from run r33 at commit `fca5312` (its recording sign-off run,
+SIGNOFF PASS), with the release bars applied in run r37, record `runs/r37_release.rst`:
+`signoff run signoff/tatoosh_tsa.toml --release` (`make release THREADS=8` at commit
+`10cfcad`) gave **SIGNOFF PASS** at `tatoosh_tsa`, 30 checks passed and nothing open.
+r33's build folder was lost with its machine before the release bars were applied, so
+r37 rebuilt it from a clean checkout: no flow input changed between the two, and at the
+same thread count every stage figure, the three layout pictures (byte-identical) and
+every figure that the release run compares with r33's record came out the same. The
+release run leaves the kit's extra DRC rules out, as the command does for a release of
+over 10,000 cells; they passed in r33's recording run. The hand-off is r37's database
+and the views built from it by the same scripts as r33's.
 
 Closed since r32: setup in the header CORDIC's step (+0.511 ns at sign-off
-after the redesign, -0.262 ns before), and the estimate that placement makes of the
-routed slack. Open:
+after the redesign, -0.262 ns before), the estimate that placement makes of the
+routed slack, and the release bars. Open, and listed as a miss against the target that
+was set for the redesign:
 
 | item | figure | attempts | cause |
 |---|---|---|---|
-| release bars (`--release`) | not run | none | the run must follow r33's recording run on its build |
 | margin of +0.42 ns on every path from or to a CORDIC after global route | +0.004 ns (r33) | the redesigned step (r33, r34), fences around each unit (r35, r36) | the step's paths are 30 to 44 cells deep at about 0.19 ns a cell |
 
 `make views` builds the views into `build/flow/views` from the final database
@@ -119,7 +126,7 @@ floorplan check on a deliberately broken database.
 | `make eco`, `make recovery`, `make gds` | repair on the routed parasitics; on the repaired parasitics, sizing of the reset trees and the worst setup paths of each clock, buffers beside weak gates on the worst failing clk paths, slew and capacitance repair, and hold repair at the fast corner's RC; final database and GDS |
 | `make views` | the hand-off views in `build/flow/views` (see Release 1.0) |
 | `make signoff` | all of the above, the sign-off command on every check with `--record`, then the own checks and their self-tests |
-| `make release` | the sign-off command with the release bars (`--release`) on the same build, in a run of its own after `make signoff` |
+| `make release` | the sign-off command with the release bars (`--release`) on the same build, in a run of its own after `make signoff` (20 minutes in r37, which leaves out the extra DRC rules) |
 | `make port-report` | the worst slack of each interface and of the header angle units on a finished sign-off run, with the sign-off's and the views' Liberty |
 | `make checks`, `make checks-selftest` | scan shift simulation, four-state reset check, clock insertion and skew, fanout, and the header angle unit's proof and bench against the frozen step; each seen to fail on a bad input, and the unit bench on the mutant that survived r33's draw |
 | `make check-floorplan`, `make check-floorplan-bad` | floorplan, pin, layer, scan chain and APB fence targets, and the same check on a broken database |
@@ -131,7 +138,7 @@ A stage is redone only when the content of one of its inputs (scripts, constrain
 RTL, design file and flow settings) has changed, since stages depend on checksum
 stamps in `build/flow/inputs`, so a new checkout reuses a cached build. `build/` may
 be a link to a cache folder, and every result is rebuilt from the committed files.
-Set `THREADS` to pin the thread count (default 8, which runs r10, r12, r22, r31, r32 and r33
+Set `THREADS` to pin the thread count (default 8, which runs r10, r12, r22, r31, r32, r33 and r37
 used; r20 used 7).
 `FLOW_DIR` selects the run folder.
 
