@@ -270,8 +270,9 @@ early: $(FLOW_DIR)/3_1_global_place.odb
 
 # The whole sign-off: release 1.0's build and both ECOs, the sign-off command on each with its figures
 # recorded, the own checks of each release's layout and views, and the RTL checks once. Every part runs, and
-# the target fails when any part failed. A sign-off run takes up to 37 GB while it reads the RTL (run record
-# r45), so the three run one after another, and the builds, views and own checks run beside them.
+# the target fails when any part failed. A sign-off run holds up to 39 GiB in its first half hour and about
+# 28 GiB after it (run record r45), so the three run one after another, and the builds, views and own checks
+# run beside them. The ECO stages wait for memory (eco/eco.mk).
 SIGNOFF_OUT ?= $(FLOW_DIR)/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_PARALLEL ?= 3

@@ -2,6 +2,7 @@
 # is absent. It is apart from the flow's own routed repair stage (make eco, 5_3_eco.odb): it changes only
 # sizes and adds buffers, and keeps its database, views and sign-off run in $(ECO_DIR).
 ECO_DIR ?= build/eco_1_1
+POWER_ECO_DIR ?= build/eco_1_2
 ECO_REPORT_DIR = $(ECO_DIR)/reports
 ECO_LOG_DIR = $(ECO_DIR)/logs
 ECO_SIGNOFF_CONFIG ?= signoff/tatoosh_tsa_eco.toml
@@ -24,6 +25,12 @@ define run_eco_stage
 		| tee $(3)/logs/$(1).log > /dev/null
 endef
 
+# When make signoff runs the sign-off beside the ECOs, an ECO stage waits for memory, since a sign-off run holds
+# up to 39 GiB in its first half hour (run record r46).
+ECO_MEMORY_GIB ?= 14
+ECO_MEMORY_MINUTES ?= 8
+wait_for_eco_memory = $(if $(SIGNOFF_SERIAL),flow/wait_for_memory.sh $(ECO_MEMORY_GIB) $(ECO_MEMORY_MINUTES))
+
 # the flow's own finishing script, on an ECO's database in place of the recovery stage's
 define finish_eco
 	rm -rf $(2)/views
@@ -36,6 +43,7 @@ timing-eco: $(ECO_DIR)/6_final.gds timing-eco-views
 
 $(ECO_DIR)/7_timing_eco.odb: $(call in,eco/timing_eco.tcl flow/routing.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl \
 		$(FUNC_SDC)) $(FLOW_DIR)/6_final.odb
+	$(wait_for_eco_memory)
 	$(call run_eco_stage,7_timing_eco,$(OPENROAD) eco/timing_eco.tcl,$(ECO_DIR),$(FLOW_DIR))
 
 $(ECO_DIR)/6_final.odb: $(call in,flow/finish.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC)) \
@@ -53,8 +61,9 @@ timing-eco-views: $(ECO_DIR)/6_final.gds
 .PHONY: timing-eco-signoff-run timing-eco-checks
 timing-eco-signoff: timing-eco-signoff-run timing-eco-checks
 
-# one sign-off run at a time when make signoff runs them all
-timing-eco-signoff-run: $(ECO_DIR)/6_final.gds | $(if $(SIGNOFF_SERIAL),signoff-run-1.0)
+# One sign-off run at a time when make signoff runs them all, and this one after the power ECO stage, which
+# would not fit beside its first half hour.
+timing-eco-signoff-run: $(ECO_DIR)/6_final.gds | $(if $(SIGNOFF_SERIAL),signoff-run-1.0 $(POWER_ECO_DIR)/8_power_eco.odb)
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_FILES)
 
 timing-eco-checks: timing-eco
@@ -70,7 +79,6 @@ timing-eco-port-report:
 
 # Release 1.2 is a power ECO on release 1.1's final database, which make rebuilds in $(ECO_DIR) when it is
 # absent. It keeps its database, views and sign-off run in $(POWER_ECO_DIR).
-POWER_ECO_DIR ?= build/eco_1_2
 POWER_SIGNOFF_CONFIG ?= signoff/tatoosh_tsa_power.toml
 POWER_SIGNOFF_OUT ?= $(POWER_ECO_DIR)/signoff
 POWER_RELEASE_OUT ?= $(POWER_ECO_DIR)/release
@@ -82,6 +90,7 @@ power-eco: $(POWER_ECO_DIR)/6_final.gds power-eco-views
 
 $(POWER_ECO_DIR)/8_power_eco.odb: $(call in,eco/power_eco.tcl flow/routing.tcl flow/setup.tcl flow/timing_reports.tcl \
 		flow/repair.tcl $(FUNC_SDC)) $(ECO_DIR)/6_final.odb
+	$(wait_for_eco_memory)
 	$(call run_eco_stage,8_power_eco,$(OPENROAD) eco/power_eco.tcl,$(POWER_ECO_DIR),$(ECO_DIR))
 
 $(POWER_ECO_DIR)/6_final.odb: $(call in,flow/finish.tcl flow/setup.tcl flow/timing_reports.tcl flow/repair.tcl $(FUNC_SDC)) \
