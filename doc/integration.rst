@@ -29,7 +29,10 @@ SIGNOFF PASS with the release bars. The views handed off are r37's, built from i
 at the fast corner are estimates, for the reason given under Views. Earlier editions of
 these notes gave r32's figures. Release 1.1 (run r40, a timing ECO) and release 1.2 (run r45, a
 power ECO) are changes to that database, and the figures that are theirs name their
-run. The newest views are release 1.2's (``build/eco_1_2/views``), whose power goal is open.
+run. The newest views are release 1.2's (``build/eco_1_2/views``), whose power goal is open. Run r46, one
+``make signoff`` from a clean clone of ``8b05e0f``, rebuilt all three releases with
+byte-identical netlists and the same recorded figures, and every own script passed on
+each, so the figures here hold for that build too.
 
 Outline and pins
 ----------------

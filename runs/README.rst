@@ -443,3 +443,14 @@ picture``).
      - none
      - 0 (main and extra rules)
      - 119,369 cells, 1.939 mm2, 69.9%; 156.335 mW
+   * - r46
+     - ``8b05e0f``, every release from a clean checkout
+     - ``make signoff THREADS=8``: exit 0 in 4 h 56 min; SIGNOFF PASS on releases 1.0 and
+       1.1, SIGNOFF OPEN on release 1.2 (its listed power goal), every own script passes;
+       netlists and pictures as r37, r40 and r45 (``runs/r46_make_signoff.rst``)
+     - +0.205, +0.298, +0.297 (sign-off)
+     - 0 (sign-off)
+     - +0.075, +0.075, +0.071 (sign-off)
+     - none
+     - 0 (main and extra rules)
+     - as r37, r40 and r45

@@ -51,8 +51,12 @@ off**. Every other check passed at its sign-off with `--record`, DRC and LVS amo
 (r45 at `28cfb0c`, verdict FAIL on that goal alone), and every own script passed on its
 database and views. Its routed layout is `runs/layout_routed_r45.png`.
 
-Not yet run: one `make signoff` from a clean checkout over all three releases. Each
-release's sign-off and own checks ran in its own run (r33/r37 and r38, r40, r45).
+One `make signoff THREADS=8` from a clean checkout of `8b05e0f` (run r46, record
+`runs/r46_make_signoff.rst`) rebuilt all three releases and ran the sign-off command and
+every own script on each in 4 h 56 min, and exited 0: **SIGNOFF PASS** on releases 1.0
+and 1.1, **SIGNOFF OPEN** on release 1.2 with its power goal the only open item, and
+every own script passing. The three final netlists and routed pictures are
+byte-identical to those of r37, r40 and r45, and the recorded figures equal theirs.
 
 The CORDIC step of the header collector was redesigned after r32 (commit `bee166f`):
 both outcomes of its second micro-rotation are summed from the registers in carry-save
@@ -72,7 +76,8 @@ did not raise it, because the paths are 30 to 44 cells deep wherever the cells l
 Figures are from run r33 for release 1.0, run r40 for release 1.1 and run r45 for release
 1.2, each from its sign-off command (`runs/signoff.csv` holds the recorded figures of all
 three, under `tatoosh_tsa`, `tatoosh_tsa_eco` and `tatoosh_tsa_power`) and its own
-scripts, unless the row names another source. The release run r37 on the rebuilt build gave release 1.0's sign-off figures
+scripts, unless the row names another source. Run r46, one `make signoff` from a clean
+checkout of `8b05e0f`, gave every figure of the table again for all three releases. The release run r37 on the rebuilt build gave release 1.0's sign-off figures
 again (`runs/r37_release.rst`), and so did the non-recording `make signoff-1.0` of run
 r38 (SIGNOFF PASS, every recorded figure within its bar, every own script passing).
 
@@ -200,7 +205,7 @@ base-layer revision.
 
 | figure | release 1.1 (r40) | release 1.2 (r45, `28cfb0c`) | target |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, recorded | every check passed but `goals` (`power_mw`), recorded; release bars SIGNOFF FAIL on the open goal alone, 30 passed, record 20 of 20 (`1a95c4d`) | SIGNOFF PASS on the ECO configuration and with the release bars |
+| sign-off verdict | SIGNOFF PASS, recorded | every check passed but `goals` (`power_mw`), recorded; SIGNOFF OPEN on that listed goal alone in r46; release bars SIGNOFF FAIL on the open goal alone, 30 passed, record 20 of 20 (`1a95c4d`) | SIGNOFF PASS on the ECO configuration and with the release bars |
 | power on the workload | 156.657 mW | 156.335 mW (-0.21%) | at most 151.96 mW (3% below release 1.1): missed, open |
 | worst setup with the kit's Liberty, slow corner, sign-off's parasitics | +0.069 ns | +0.067 ns (port report) | at least +0.050 ns |
 | worst setup at sign-off; mode shift | +0.298 ns; +1.826 ns | +0.297 ns; +1.718 ns | met |
@@ -214,13 +219,13 @@ The views of release 1.2 are built by `make power-eco` into `build/eco_1_2/views
 its power by group and unit, next to release 1.1's, is in the integration notes,
 section Power.
 
-Open after release 1.2:
+Closed after release 1.2: one `make signoff` from a clean checkout over the three
+releases, in 4 h 56 min at eight threads with exit 0 (r46). Open after release 1.2:
 
 | item | figure | cause or plan |
 |---|---|---|
 | power goal of release 1.2 | 156.335 mW against at most 151.96 mW (r45) | out of an ECO's reach (r41); clock gating of 4,229 rarely changing flip-flops in a base-layer revision, about 25 to 30 mW |
 | release bars on release 1.2 | SIGNOFF FAIL on the open power goal alone, 30 passed (r45, `1a95c4d`) | the open power goal |
-| one `make signoff` from a clean checkout over the three releases | not run; estimated at about 5 h 40 min at eight threads, with the three sign-off runs (72 minutes each in r45) one after another | two sign-off runs do not fit the machine's 47 GB side by side (one took 39 GB with its checks in r45) |
 | electrical margin | the smallest slew margin at the slow corner is 0.146 ns, 2.361 ns of 2.507 ns at `wire38869/A` on `u_carrier.g_lane[1].sine_value[5]`, whose net was rerouted when that repair buffer became smaller (release 1.1: 0.275 ns, at an SRAM pin) | the ECO bounds the edge of the cell that it makes smaller, not of the net that feeds it |
 | load on the input `m_axis_tready` | 25 fF in both frozen constraint files (integration notes, section Constraints) | the next base-layer revision loads only the egress outputs |
 | margin of +0.42 ns on every path from or to a CORDIC after global route | +0.004 ns (r33) | as release 1.0 |
@@ -243,7 +248,7 @@ and the floorplan check on a deliberately broken database.
 | `make views` | the hand-off views in `build/flow/views` (see Release 1.0) |
 | `make timing-eco` | release 1.1: the timing ECO on release 1.0's final database (rebuilt first when absent), its routing, final database, GDS, views and routed picture in `build/eco_1_1` |
 | `make power-eco` | release 1.2: the power ECO on release 1.1's final database (rebuilt first when absent), its routing, final database, GDS, views and routed picture in `build/eco_1_2` |
-| `make signoff` | every release's build, the sign-off command on each with `--record` (configurations `signoff/tatoosh_tsa.toml`, `signoff/tatoosh_tsa_eco.toml` and `signoff/tatoosh_tsa_power.toml`, one run after another), each release's layout checks beside them and the RTL checks once; `make signoff-1.0`, `make timing-eco-signoff` and `make power-eco-signoff` do the same for one release |
+| `make signoff` | every release's build, the sign-off command on each with `--record` (configurations `signoff/tatoosh_tsa.toml`, `signoff/tatoosh_tsa_eco.toml` and `signoff/tatoosh_tsa_power.toml`, one run after another, with the ECO stages waiting for free memory beside them, 4 h 56 min in r46), each release's layout checks beside them and the RTL checks once; `make signoff-1.0`, `make timing-eco-signoff` and `make power-eco-signoff` do the same for one release |
 | `make release`, `make timing-eco-release`, `make power-eco-release` | the sign-off command with the release bars (`--release`) on the build of release 1.0, 1.1 or 1.2, each in a run of its own after the recording run (20 minutes in r37, which leaves out the extra DRC rules) |
 | `make port-report`, `make timing-eco-port-report`, `make power-eco-port-report` | the worst slack of each interface, of the header angle units, register to register and over every endpoint, on a finished sign-off run of a release, with the sign-off's and the views' Liberty, and the stages of the worst setup paths |
 | `make power-report`, `make power-eco-power-report` | the workload power of a finished sign-off run, checked against its total and broken down by group, unit, cell type and clock gate; with `POWER_ODB` and `POWER_SPEF` an estimate for another database |
@@ -261,7 +266,7 @@ A stage is redone only when the content of one of its inputs (scripts, constrain
 RTL, design file and flow settings) has changed, since stages depend on checksum
 stamps in `build/flow/inputs`, so a new checkout reuses a cached build. `build/` may
 be a link to a cache folder, and every result is rebuilt from the committed files.
-Set `THREADS` to pin the thread count (default 8, which runs r10, r12, r22, r31, r32, r33 and r37
+Set `THREADS` to pin the thread count (default 8, which runs r10, r12, r22, r31, r32, r33, r37 and r46
 used; r20 used 7).
 `FLOW_DIR` selects the run folder.
 
