@@ -240,7 +240,8 @@ Frame synchronisation
      - accepts a header at
      - next state
    * - SEARCH
-     - a peak, when no header is being decoded
+     - a peak, when no header is being decoded, and after a selected header at the
+       ``MISS_LIMIT``-th miss only from that header's ``p + N`` on
      - VERIFY if the PLS code is valid, else SEARCH
    * - VERIFY
      - the predicted position ``p + N``
@@ -252,14 +253,21 @@ Frame synchronisation
 
 A header with a valid PLS code is a decoded frame (``FRAMES_DECODED``) and goes to
 the select decision. In SEARCH, peaks are ignored from the accepted peak until its
-header's decision. The header at the ``MISS_LIMIT``-th consecutive miss is decoded
-like any flywheel header, and frame sync returns to SEARCH after its decision. In
-LOCK the header at the predicted position is decoded whatever its metric (the
-flywheel). A header whose PLS code is invalid is counted (``HEADERS_INVALID``) and
-dropped. In VERIFY a position below the threshold drops that frame and returns to
-SEARCH. The superframe counter increments at every decoded frame whose PLS code has
-bit 6 set, and the frame counter within the superframe is cleared there and
-incremented at every other decoded frame.
+header's decision. In LOCK the header at the predicted position is decoded whatever
+its metric (the flywheel). A header whose PLS code is invalid is counted
+(``HEADERS_INVALID``) and dropped. In VERIFY a position below the threshold drops that
+frame and returns to SEARCH. The superframe counter increments at every decoded frame
+whose PLS code has bit 6 set, and the frame counter within the superframe is cleared
+there and incremented at every other decoded frame.
+
+The header at the ``MISS_LIMIT``-th consecutive miss is decoded like any flywheel
+header, and frame sync is in SEARCH from that predicted position on. ``STATUS[1:0]``
+therefore reads SEARCH before that header's decision, at full input density 70 to 150
+cycles before it. When that header is selected, no peak is taken before the end of its
+frame at ``p + N``, the position that the flywheel would predict next, because the
+frame is derotated whatever follows it. A peak at ``p + N`` itself can be taken. When
+the header is not selected, peaks are taken again from the cycle after its decision,
+and when its PLS code is invalid, from its decision on, as after any invalid header.
 
 Header estimates
 ~~~~~~~~~~~~~~~~

@@ -20,19 +20,22 @@ CHECK_FAST_EARLY_VIEW ?= $(CHECK_VIEW_DIR)/$(DESIGN_TOP)_fast_early.lib
 .PHONY: check-xprop-selftest check-fanout-selftest check-clock-selftest check-scan-selftest check-views-selftest
 .PHONY: check-angle-proof-selftest check-angle-bench-selftest check-angle-bench-mutant
 .PHONY: check-counter-bench-mutant-delivered check-counter-bench-mutant-truncated
+.PHONY: check-miss-limit check-miss-limit-unmended
 
-checks: check-xprop check-fanout check-clock check-scan check-angle-proof check-angle-bench check-counter-bench check-views
+checks: check-xprop check-fanout check-clock check-scan check-angle-proof check-angle-bench check-counter-bench \
+	check-miss-limit check-views
 
 checks-selftest: check-xprop-selftest check-fanout-selftest check-clock-selftest check-scan-selftest \
 	check-angle-proof-selftest check-angle-bench-selftest check-angle-bench-mutant \
-	check-counter-bench-mutant-delivered check-counter-bench-mutant-truncated check-views-selftest
+	check-counter-bench-mutant-delivered check-counter-bench-mutant-truncated check-miss-limit-unmended \
+	check-views-selftest
 
 # The RTL checks serve every release, since the ECOs keep the RTL, and the layout checks run on each release's
 # database and views.
 .PHONY: rtl-checks layout-checks
-rtl-checks: check-xprop check-angle-proof check-angle-bench check-counter-bench check-xprop-selftest \
+rtl-checks: check-xprop check-angle-proof check-angle-bench check-counter-bench check-miss-limit check-xprop-selftest \
 	check-angle-proof-selftest check-angle-bench-selftest check-angle-bench-mutant \
-	check-counter-bench-mutant-delivered check-counter-bench-mutant-truncated
+	check-counter-bench-mutant-delivered check-counter-bench-mutant-truncated check-miss-limit-unmended
 
 layout-checks: check-fanout check-clock check-scan check-views check-floorplan \
 	check-fanout-selftest check-clock-selftest check-scan-selftest check-views-selftest
@@ -57,6 +60,10 @@ check-angle-bench:
 
 check-counter-bench:
 	scripts/check_counter_bench.sh
+
+# the system testbench on the miss limit case, which design.json has no room for
+check-miss-limit:
+	scripts/check_miss_limit.sh
 
 # the wrapper and the flat netlist both name the block tatoosh_tsa, so the model is timed in a session of its own first
 CHECK_VIEWS = CHECK_VIEW_DIR=$(CHECK_VIEW_DIR) CHECK_SLOW_VIEW=$(CHECK_SLOW_VIEW) CHECK_FAST_VIEW=$(CHECK_FAST_VIEW) \
@@ -177,3 +184,19 @@ check-counter-bench-mutant-delivered: $(COUNTER_MUTANT_DIR)/delivered/tsa_apb_re
 
 check-counter-bench-mutant-truncated: $(COUNTER_MUTANT_DIR)/truncated/tsa_apb_regs.sv
 	$(call expect_failure,check-counter-bench-mutant-truncated,COUNTER_SOURCE=$< COUNTER_DIR=$(COUNTER_MUTANT_DIR)/truncated/bench scripts/check_counter_bench.sh)
+
+# A copy of frame sync without the hold after the miss limit takes the first header of a new timing inside the frame
+# of the header at the limit, and that frame is then lost uncounted.
+MISS_LIMIT_BAD_DIR = $(CHECK_DIR)/miss_limit_unmended
+MISS_LIMIT_PATCH = tests/frame_sync/without_limit_hold.patch
+
+$(MISS_LIMIT_BAD_DIR)/tsa_frame_sync.sv: rtl/tsa_frame_sync.sv $(MISS_LIMIT_PATCH)
+	@mkdir -p $(@D)
+	@if ! patch -s -r - -o $@ rtl/tsa_frame_sync.sv $(MISS_LIMIT_PATCH); then \
+		echo "check-miss-limit-unmended FAIL: $(MISS_LIMIT_PATCH) does not apply to rtl/tsa_frame_sync.sv"; \
+		rm -f $@; \
+		exit 1; \
+	fi
+
+check-miss-limit-unmended: $(MISS_LIMIT_BAD_DIR)/tsa_frame_sync.sv
+	$(call expect_failure,check-miss-limit-unmended,FRAME_SYNC_SOURCE=$< MISS_LIMIT_DIR=$(MISS_LIMIT_BAD_DIR)/bench scripts/check_miss_limit.sh)

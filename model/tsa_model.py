@@ -696,14 +696,18 @@ class Receiver:
                 search_from = p + HEADER_LENGTH
                 continue
 
-            # the header at the miss limit is still a flywheel header and is decoded
+            # the header at the miss limit is still a flywheel header and is decoded, and when it is selected
+            # the search resumes at the end of its frame, since that frame is derotated
             self.decide(header, i_in, q_in, cycles, end)
             predicted = p + frame_length(code)
             if limit_reached:
-                self.quiet(metric, cycles, p + 1, p + HEADER_LENGTH + 160, "after the miss limit")
                 self.event("sync", evaluated, decision[1], state=SEARCH)
                 state = SEARCH
-                search_from = p + HEADER_LENGTH
+                if header["selected"]:
+                    search_from = predicted
+                else:
+                    self.quiet(metric, cycles, p + 1, p + HEADER_LENGTH + 160, "after an unselected header at the miss limit")
+                    search_from = p + HEADER_LENGTH
             elif state != LOCK:
                 state += 1
                 self.event("sync", evaluated, decision[1], state=state)

@@ -199,6 +199,8 @@ module tatoosh_tsa #(
     logic [12:0] pls_length;
     logic [13:0] pls_magnitude;
     logic        header_done;
+    logic        decision_valid;
+    logic        decision_selected;
     logic        candidate_valid;
     logic [23:0] candidate_index;
     logic [1:0]  candidate_hyp;
@@ -231,6 +233,8 @@ module tatoosh_tsa #(
         .pls_superframe          (pls_code[6]),
         .pls_length              (pls_length),
         .header_done             (header_done),
+        .decision_valid          (decision_valid),
+        .decision_selected       (decision_selected),
         .active_sof_threshold    (active_sof_threshold),
         .active_hyp_step         (active_hyp_step),
         .active_max_slots        (active_max_slots),
@@ -288,12 +292,10 @@ module tatoosh_tsa #(
         .header_frequency    (header_frequency)
     );
 
-    logic        decision_valid;
     logic [23:0] decision_index;
     logic [12:0] decision_length;
     logic [6:0]  decision_code;
     logic [7:0]  decision_slice;
-    logic        decision_selected;
     logic [23:0] decision_phase;
     logic [23:0] decision_frequency;
 

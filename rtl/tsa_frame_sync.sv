@@ -23,6 +23,8 @@ module tsa_frame_sync (
     input  logic                   pls_superframe,
     input  logic [12:0]            pls_length,
     input  logic                   header_done,
+    input  logic                   decision_valid,
+    input  logic                   decision_selected,
 
     output logic [20:0]            active_sof_threshold,
     output logic [15:0]            active_hyp_step,
@@ -67,6 +69,10 @@ module tsa_frame_sync (
     logic [3:0]  active_miss_limit;
     logic [7:0]  max_slots_in_force;
 
+    // A selected header accepted at the miss limit opens a frame that is
+    // derotated whatever comes after it, so no peak is taken before its end.
+    logic        limit_hold;
+
     // a new step is in force for the records still in the correlator, so the
     // previous one is handed on for 64 cycles after a change
     logic [15:0] previous_hyp_step;
@@ -77,6 +83,7 @@ module tsa_frame_sync (
     logic [7:0]  next_window;
     logic        next_armed;
     logic [3:0]  next_misses;
+    logic        next_hold;
     logic        accept;
     logic        accept_record;
     logic        predicted_seen;
@@ -91,6 +98,7 @@ module tsa_frame_sync (
         next_window = window;
         next_armed = predicted_armed;
         next_misses = misses;
+        next_hold = limit_hold;
         accept = 1'b0;
         accept_record = 1'b0;
         accept_limit = 1'b0;
@@ -117,6 +125,9 @@ module tsa_frame_sync (
             if (position_valid[j] && accept) begin
                 next_window = next_window - 8'd1;
             end else if (position_valid[j]) begin
+                if (limit_hold && position_index[j] == predicted_index) begin
+                    next_hold = 1'b0;
+                end
                 if (predicted_armed && position_index[j] == predicted_index) begin
                     predicted_seen = 1'b1;
                     next_armed = 1'b0;
@@ -136,7 +147,7 @@ module tsa_frame_sync (
                     end else begin
                         next_state = SEARCH;
                     end
-                end else if (next_state == SEARCH && position_peak[j] && next_window == 8'd0 && !header_open) begin
+                end else if (next_state == SEARCH && position_peak[j] && next_window == 8'd0 && !header_open && !next_hold) begin
                     accept = 1'b1;
                     accept_record = 1'(j);
                     accept_state = SEARCH;
@@ -160,6 +171,7 @@ module tsa_frame_sync (
             header_pending <= 1'b0;
             header_open <= 1'b0;
             header_state <= SEARCH;
+            limit_hold <= 1'b0;
         end else begin
             state <= next_state;
             window <= next_window;
@@ -178,6 +190,13 @@ module tsa_frame_sync (
                 header_open <= 1'b1;
             end else if (header_done) begin
                 header_open <= 1'b0;
+            end
+            if (pls_done && header_pending && pls_valid && header_state == LIMIT) begin
+                limit_hold <= 1'b1;
+            end else if (decision_valid && !decision_selected) begin
+                limit_hold <= 1'b0;
+            end else begin
+                limit_hold <= next_hold;
             end
         end
     end

@@ -58,3 +58,9 @@ scheme = "qualified"
 from = ["u_apb_regs.status_snapshot[*]_reg"]
 to = ["u_apb_regs.status_copy[*]_reg"]
 reason = "status snapshot, held until the APB side echoes the status toggle, copied on pclk by the synchronized toggle"
+
+# the miss limit case, which the twelve runs of design.json leave no room for
+[[extra_bench]]
+top = "tatoosh_tsa_tb"
+files = ["tb/tatoosh_tsa_tb.sv"]
+plusargs = ["+test=miss_limit"]
