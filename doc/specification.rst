@@ -1280,9 +1280,10 @@ Loops to carrier
    * - ``carrier_phase[l]``
      - 16
      - ``ph`` of the lane's symbol
-   * - ``carrier_index[l]``
-     - 6
-     - copy of the table index for the cosine table
+   * - ``carrier_index[l][c]``
+     - 13 x 6
+     - copies of the table index ``ph[13:8]``, one for each part of the sine and cosine
+       tables that the phase register does not feed
    * - ``carrier_gain[l]``
      - 12
      - ``G``

@@ -375,7 +375,7 @@ module tatoosh_tsa #(
     );
 
     logic [1:0][15:0] carrier_phase;
-    logic [1:0][5:0]  carrier_index;
+    logic [1:0][12:0][5:0] carrier_index;
     logic [1:0][11:0] carrier_gain;
     logic [1:0]       carrier_valid;
     logic [1:0]       carrier_first;

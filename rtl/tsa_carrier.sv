@@ -3,7 +3,7 @@ module tsa_carrier (
     input  logic                 rst_n,
     input  logic [47:0]          replay_out_data,
     input  logic [1:0][15:0]     carrier_phase,
-    input  logic [1:0][5:0]      carrier_index,
+    input  logic [1:0][12:0][5:0] carrier_index,
     input  logic [1:0][11:0]     carrier_gain,
     input  logic [1:0]           carrier_valid,
     input  logic [1:0]           carrier_first,
@@ -32,28 +32,56 @@ module tsa_carrier (
         end
 
         // sine and cosine, first stage: table and slope product
-        // The cosine table reads entry 64 - i, from its own copy of the index.
+        // The cosine table reads entry 64 - i. Each table is read in seven
+        // parts of its bits, each from its own copy of the index, since one
+        // index drives up to 55 gates of a whole table.
+        localparam logic [6:0][12:0] BASE_PART = {13'h0000, 13'h0000, 13'h0000, 13'h0007, 13'h0038, 13'h01c0, 13'h1e00};
+        localparam logic [6:0][7:0] SLOPE_PART = {8'h03, 8'h0c, 8'hf0, 8'h00, 8'h00, 8'h00, 8'h00};
+
         logic [15:0] phase;
+        logic [6:0][5:0] sine_index;
+        logic [6:0][5:0] cosine_index;
+        logic [6:0][12:0] sine_base_part;
+        logic [6:0][7:0]  sine_slope_part;
+        logic [6:0][12:0] cosine_base_part;
+        logic [6:0][7:0]  cosine_slope_part;
         logic [12:0] sine_base;
         logic [7:0]  sine_slope;
         logic [12:0] cosine_base;
         logic [7:0]  cosine_slope;
 
         assign phase = carrier_phase[lane];
+        assign sine_index = {carrier_index[lane][5:0], phase[13:8]};
+        assign cosine_index = carrier_index[lane][12:6];
 
-        tsa_sincos_rom u_sine_rom (
-            .index  (phase[13:8]),
-            .mirror (1'b0),
-            .base   (sine_base),
-            .slope  (sine_slope)
-        );
+        for (genvar part = 0; part < 7; part++) begin : g_part
+            tsa_sincos_rom u_sine_rom (
+                .index  (sine_index[part]),
+                .mirror (1'b0),
+                .base   (sine_base_part[part]),
+                .slope  (sine_slope_part[part])
+            );
 
-        tsa_sincos_rom u_cosine_rom (
-            .index  (carrier_index[lane]),
-            .mirror (1'b1),
-            .base   (cosine_base),
-            .slope  (cosine_slope)
-        );
+            tsa_sincos_rom u_cosine_rom (
+                .index  (cosine_index[part]),
+                .mirror (1'b1),
+                .base   (cosine_base_part[part]),
+                .slope  (cosine_slope_part[part])
+            );
+        end
+
+        always_comb begin
+            sine_base = 13'd0;
+            sine_slope = 8'd0;
+            cosine_base = 13'd0;
+            cosine_slope = 8'd0;
+            for (int part = 0; part < 7; part++) begin
+                sine_base |= sine_base_part[part] & BASE_PART[part];
+                sine_slope |= sine_slope_part[part] & SLOPE_PART[part];
+                cosine_base |= cosine_base_part[part] & BASE_PART[part];
+                cosine_slope |= cosine_slope_part[part] & SLOPE_PART[part];
+            end
+        end
 
         // Both roundings are folded into one sum with the table value. The cosine
         // part subtracts, so its constant is 127 rather than 128.

@@ -27,7 +27,7 @@ module tsa_loops (
     output logic [7:0]           writeback_slice,
     output logic [63:0]          writeback_word,
     (* keep *) output logic [1:0][15:0] carrier_phase,
-    (* keep *) output logic [1:0][5:0]  carrier_index,
+    (* keep *) output logic [1:0][12:0][5:0] carrier_index,
     output logic [1:0][11:0]     carrier_gain,
     output logic [1:0]           carrier_valid,
     output logic [1:0]           carrier_first,
@@ -48,7 +48,7 @@ module tsa_loops (
     localparam logic [2:0] ARM_CYCLES = 3'd7;
 
     // Copies of the beat flags, one per group of selects, to bound their fanout.
-    // The flags at lane 1 are not needed by the last three groups.
+    // The flags at lane 1 are not needed by the last four groups.
     localparam int PHASE1_LOW = 0;
     localparam int PHASE1_HIGH = 1;
     localparam int ACC_LOW = 2;
@@ -56,7 +56,8 @@ module tsa_loops (
     localparam int GAIN1 = 4;
     localparam int PHASE0_LOW = 5;
     localparam int PHASE0_HIGH = 6;
-    localparam int GAIN0 = 7;
+    localparam int GAIN0_LOW = 7;
+    localparam int GAIN0_HIGH = 8;
 
     // Frame indices of the header block and the pilot block spacing.
     localparam logic [12:0] FIRST_BLOCK = 13'd182;
@@ -113,9 +114,9 @@ module tsa_loops (
     (* keep *) logic flag_start1;
     (* keep *) logic flag_update0;
     (* keep *) logic flag_update1;
-    logic [7:0]  copy_start0;
+    logic [8:0]  copy_start0;
     logic [4:0]  copy_start1;
-    logic [7:0]  copy_update0;
+    logic [8:0]  copy_update0;
     logic [4:0]  copy_update1;
     logic        flag_last0;
     logic        flag_last1;
@@ -402,7 +403,7 @@ module tsa_loops (
         end
     end
 
-    for (genvar group = 0; group < 8; group++) begin : g_lane0_copy
+    for (genvar group = 0; group < 9; group++) begin : g_lane0_copy
         (* keep *) logic start0;
         (* keep *) logic update0;
 
@@ -457,16 +458,26 @@ module tsa_loops (
     end
 
     // symbol records to the carrier
-    // carrier_index repeats the table index for the cosine table, to halve its fanout
     logic [1:0][12:0] lane_index;
+    logic [11:0] gain0_low;
+    logic [11:0] gain0_high;
 
+    assign gain0_low = select12(copy_start0[GAIN0_LOW], 1'b0, copy_update0[GAIN0_LOW], 1'b0, start_gain, 12'd0, new_gain,
+                                12'd0, gain);
+    assign gain0_high = select12(copy_start0[GAIN0_HIGH], 1'b0, copy_update0[GAIN0_HIGH], 1'b0, start_gain, 12'd0,
+                                 new_gain, 12'd0, gain);
+
+    // Each part of the sine and cosine tables reads its own copy of the table
+    // index, to keep every copy under the fanout limit. The phase register feeds
+    // the first part of the sine table.
     always_ff @(posedge clk) begin
         carrier_phase[0] <= phase0;
         carrier_phase[1] <= phase1;
-        carrier_index[0] <= phase0[13:8];
-        carrier_index[1] <= phase1[13:8];
-        carrier_gain[0] <= select12(copy_start0[GAIN0], 1'b0, copy_update0[GAIN0], 1'b0, start_gain, 12'd0, new_gain,
-                                    12'd0, gain);
+        for (int copy = 0; copy < 13; copy++) begin
+            carrier_index[0][copy] <= phase0[13:8];
+            carrier_index[1][copy] <= phase1[13:8];
+        end
+        carrier_gain[0] <= {gain0_high[11:6], gain0_low[5:0]};
         carrier_gain[1] <= select12(copy_start0[GAIN1], copy_start1[GAIN1] & keep[0], copy_update0[GAIN1],
                                     copy_update1[GAIN1] & keep[0], start_gain, start_gain, new_gain, new_gain, gain);
         lane_index[0] <= frame_active ? frame_index : 13'd0;
