@@ -132,9 +132,9 @@ run that covers it. Bench runs are named by their plusargs.
      - With holes in the input, a header can take longer than the replay delay allows,
        so the frame leaves the replay buffer before its decision.
      - high
-     - The longest header duration is stated (339 cycles beyond full density). A frame
-       whose decision misses its first symbol at the replay output is dropped whole and
-       counted in ``FRAMES_LATE``.
+     - The longest header duration is stated in the specification, section Derotation
+       and gain. A frame whose decision misses its first symbol at the replay output is
+       dropped whole and counted in ``FRAMES_LATE``.
      - bench ``test=gaps`` (sparse input and a long gap inside a header)
    * - C4
      - With ``presetn`` alone, the cleared toggle can reach the core one cycle before

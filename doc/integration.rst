@@ -632,14 +632,18 @@ After both resets, wait for the first access to complete, write the configuratio
 and its values load when ``rst_n`` ends.
 
 After ``rst_n`` alone, the core reloads the staged values as it leaves reset if no
-staged register was written since the last commit. Otherwise it waits for the next
-commit, and ``COMMIT`` bit 2 reads 1 until software writes ``COMMIT``. No frame is
-selected before the reload.
+staged register was written since the last commit. Otherwise, and also after a staged
+write in the first ``pclk`` cycles after the release, it waits for the next commit,
+and ``COMMIT`` bit 2 reads 1 until software writes ``COMMIT``. No frame is selected
+before the reload.
 
 After ``presetn`` alone, the core keeps its shadow configuration while the staged
 registers read their reset values. Software must write the whole configuration again
 before its next commit, because a commit loads every shadow register from the staged
-set.
+set. A later ``rst_n`` alone reloads these reset values if no staged register was
+written in between, and so does a ``presetn`` that meets the reload after ``rst_n``.
+``MASK`` is then 0, so no frame is selected until software writes the configuration
+and commits (Tatoosh-TSA interface specification, section Commit and reload).
 
 Each setting takes effect at the boundary given in the Tatoosh-TSA specification,
 section Configuration and resets, so that a change never splits a frame.

@@ -77,7 +77,7 @@ Ports
      - in
      - 1
      -
-     - APB clock, 50 MHz, asynchronous to ``clk``
+     - APB clock, up to 50 MHz, asynchronous to ``clk`` (section APB)
    * - ``presetn``
      - in
      - 1
@@ -178,6 +178,10 @@ at all.
 APB
 ---
 
+The clock crossings between ``pclk`` and ``clk`` work at any ``pclk`` frequency up
+to 50 MHz, with no relation to ``clk``. That is their functional range, and timing is
+signed off at 50 MHz only.
+
 Every access completes in two cycles (no wait state), except in the cases below,
 where ``apb_pready`` stays low:
 
@@ -201,9 +205,12 @@ Registers
 ~~~~~~~~~
 
 Configuration registers are staged on ``pclk`` and reach the core only through
-``COMMIT``. A read returns the staged value. Status registers are copies on ``pclk``
-that the core refreshes continuously, at most 1 us old. Each status copy is taken
-in one ``clk`` cycle, so the fields of one read belong together.
+``COMMIT``. A read returns the staged value. A write with ``apb_pstrb`` 0 changes
+nothing and does not set ``COMMIT`` bit 1. Status registers are copies on ``pclk``
+that the core refreshes continuously. When a status read completes, its copy is at
+most 9 ``pclk`` cycles plus 5 ``clk`` cycles old (0.22 us at 50 MHz), which is within
+1 us for any ``pclk`` from 10 MHz up. Each status copy is taken in one ``clk`` cycle,
+so the fields of one read belong together.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +355,11 @@ in one ``clk`` cycle, so the fields of one read belong together.
      - [11:0] ``G`` and [22:12] age at the end of the last frame that left the
        derotator, whether or not the egress admitted it
 
-Counters wrap and are cleared only by core reset.
+Counters wrap and are cleared only by core reset. ``FRAMES_DECODED``,
+``HEADERS_INVALID``, ``LAST_HEADER`` and ``DECISION_LATENCY`` change at the select
+decision (an invalid header is counted in the cycle in which its decision would
+come). ``SUPERFRAME`` and ``STATUS[2]`` change when the PLS code is decoded, as given
+in the Tatoosh-TSA specification, section Decision timing.
 
 Commit and reload
 ~~~~~~~~~~~~~~~~~
@@ -364,9 +375,22 @@ without a handshake, and the reload when ``rst_n`` ends loads those values.
 When ``rst_n`` is released, the core asks for a reload. If no staged register has
 been written since the last commit, the staged values are loaded at once. Otherwise
 the reload waits for the next ``COMMIT`` (``COMMIT`` bit 2 reads 1), so that a
-half-written configuration is never loaded. No frame is selected until the reload is
-done. Headers decoded before it are still counted and reported in ``LAST_HEADER``,
-with the selected bit 0.
+half-written configuration is never loaded. Until the reload the core runs on the
+registers' reset values, and no frame is selected. Headers decoded before it are still
+counted and reported in ``LAST_HEADER``, with the selected bit 0.
+
+The APB side takes the reload request between 5 ``pclk`` plus 7 ``clk`` cycles and
+13 ``pclk`` plus 9 ``clk`` cycles after ``rst_n`` rises (8 to 17 ``pclk`` cycles at
+50 MHz). A staged write made before then does not wait. It counts as written since the
+last commit, so the reload waits for the next ``COMMIT``. Otherwise the reload starts
+then, and later staged writes wait until it is loaded.
+
+``presetn`` leaves the staged registers at their reset values and not written since
+the last commit. A later ``rst_n`` alone therefore reloads the reset values, unless a
+staged register is written first. ``MASK`` is then 0, ``STATUS[5]`` reads 1 and
+``COMMIT`` reads 0, and no frame is selected until software commits. A ``presetn``
+between the release of ``rst_n`` and the reload has the same effect, unless the reload
+was in flight and the core loaded it before it saw the reset.
 
 Outcomes where requests meet
 ----------------------------
@@ -415,8 +439,10 @@ Outcomes where requests meet
        ``apb_pslverr`` until the APB side has seen the release, then status from after
        the reset, never from before it.
    * - ``presetn`` asserted
-     - the core keeps running on its shadow configuration and delivers frames, and no
-       handshake starts or completes
+     - The core keeps running on its shadow configuration until the next ``COMMIT``,
+       or the reload after a later ``rst_n``, which loads the reset values (section
+       Commit and reload). It keeps delivering frames, and no handshake starts or
+       completes while ``presetn`` is low.
    * - first access after ``presetn`` rises
      - It waits until the staged registers are cleared and reads their reset values.
        Status reads return a copy taken after the reset.
@@ -426,4 +452,5 @@ Outcomes where requests meet
        configuration that it had after that choice, old or new as a whole, and keeps
        deciding and delivering frames with it without a gap. After the release,
        ``COMMIT`` bit 0 reads 0, the staged registers read their reset values and the
-       core does not load them until the next ``COMMIT``.
+       core does not load them until the next ``COMMIT``, or the reload after a later
+       ``rst_n``.

@@ -202,9 +202,9 @@ Hypothesis rotation
 where ``HYP_STEP`` is the programmed half spacing, signed, in 2^-16 cycle per symbol,
 and ``step[k] = (2k - (N_HYP - 1)) * HYP_STEP`` is the hypothesis frequency. The phase
 is a function of the index alone, so a change of ``HYP_STEP`` leaves no history.
-Positions whose 26 symbols include one sampled within 64 cycles after a new
-``HYP_STEP`` takes effect, and positions ``p < 26`` after core reset, are not
-evaluated. Their ``Mbest`` is 0, and they are never peaks.
+Positions whose 26 symbols include one sampled within 64 cycles after a ``HYP_STEP``
+that differs from the one in force takes effect, and positions ``p < 26`` after core
+reset, are not evaluated. Their ``Mbest`` is 0, and they are never peaks.
 
 Each symbol ``y = (I, Q)`` is reduced to ``yq = (I >>> 4, Q >>> 4)`` and rotated:
 ``r = rot(yq, c(theta[k](n)))``, then ``rq = (clamp(rnd(r.re, 11), -8, 7),
@@ -591,10 +591,13 @@ is presented fewer than 8 cycles before its first symbol is read from the replay
 buffer is late. It is not delivered and is counted in ``FRAMES_LATE``. A selected
 decision that arrives while another selected frame still waits for its first symbol,
 or whose first symbol lies inside the frame being derotated, is not delivered and not
-counted, and frame synchronisation never produces one. The header of a frame at full
-input density takes 109 cycles, and its first symbol leaves the replay buffer 512
-cycles after it is sampled, so the header may take at most 512 - 64 - 109 = 339
-cycles more than at full density before a frame becomes late.
+counted, and frame synchronisation never produces one. A frame's first symbol is read
+from the replay buffer 512 cycles after it is sampled, and its decision comes 60
+cycles after header symbol 217 is sampled (section Decision timing). A selected frame
+is therefore late when symbol 217 is sampled more than 512 - 8 - 60 = 444 cycles after
+symbol 0. At full input density it is sampled 108 cycles after symbol 0 in a frame
+that starts in lane 0 and 109 cycles after in one that starts in lane 1, so the header
+may take at most 336 or 335 cycles more than at full density.
 
 Carrier state
 ~~~~~~~~~~~~~
