@@ -18,7 +18,7 @@ CHECK_FAST_EARLY_VIEW ?= $(CHECK_VIEW_DIR)/$(DESIGN_TOP)_fast_early.lib
 .PHONY: checks checks-selftest
 .PHONY: check-xprop check-fanout check-clock check-scan check-angle-proof check-angle-bench check-counter-bench check-views
 .PHONY: check-xprop-selftest check-fanout-selftest check-clock-selftest check-scan-selftest check-views-selftest
-.PHONY: check-angle-proof-selftest check-angle-bench-selftest check-angle-bench-mutant
+.PHONY: check-angle-proof-selftest check-angle-bench-selftest check-angle-bench-mutant check-angle-proof-mutant
 .PHONY: check-counter-bench-mutant-delivered check-counter-bench-mutant-truncated
 .PHONY: check-miss-limit check-miss-limit-unmended
 
@@ -26,15 +26,14 @@ checks: check-xprop check-fanout check-clock check-scan check-angle-proof check-
 	check-miss-limit check-views
 
 checks-selftest: check-xprop-selftest check-fanout-selftest check-clock-selftest check-scan-selftest \
-	check-angle-proof-selftest check-angle-bench-selftest check-angle-bench-mutant \
+	check-angle-proof-selftest check-angle-bench-selftest check-angle-bench-mutant check-angle-proof-mutant \
 	check-counter-bench-mutant-delivered check-counter-bench-mutant-truncated check-miss-limit-unmended \
 	check-views-selftest
 
-# The RTL checks serve every release, since the ECOs keep the RTL, and the layout checks run on each release's
-# database and views.
+# the RTL checks need no layout; the layout checks read the final and placed databases and the views
 .PHONY: rtl-checks layout-checks
 rtl-checks: check-xprop check-angle-proof check-angle-bench check-counter-bench check-miss-limit check-xprop-selftest \
-	check-angle-proof-selftest check-angle-bench-selftest check-angle-bench-mutant \
+	check-angle-proof-selftest check-angle-bench-selftest check-angle-bench-mutant check-angle-proof-mutant \
 	check-counter-bench-mutant-delivered check-counter-bench-mutant-truncated check-miss-limit-unmended
 
 layout-checks: check-fanout check-clock check-scan check-views check-floorplan \
@@ -164,6 +163,19 @@ $(ANGLE_MUTANT_DIR)/tsa_header_angle.sv: rtl/tsa_header_angle.sv
 
 check-angle-bench-mutant: $(ANGLE_MUTANT_DIR)/tsa_header_angle.sv
 	$(call expect_failure,check-angle-bench-mutant,ANGLE_SOURCE=$< ANGLE_DIR=$(ANGLE_MUTANT_DIR)/bench scripts/check_angle_bench.sh)
+
+# The draw of r47 left bit 4 of the upper half of the frequency angle unit's first y sum stuck at 1 alive. It
+# changes only y after the last cycle's second turn, which no output reads, so the unit bench sees nothing
+# either. The proof of one step against the frozen step must catch it in cycle 6.
+ANGLE_SUM_MUTANT_DIR = $(CHECK_DIR)/angle_sum_mutant
+
+$(ANGLE_SUM_MUTANT_DIR)/tsa_header_angle.sv: rtl/tsa_header_angle.sv
+	@mkdir -p $(ANGLE_SUM_MUTANT_DIR)
+	sed 's/assign middle_y = step_sum(partial_y, carries_y, keep_term);/assign middle_y = step_sum(partial_y, carries_y, keep_term) | (WIDTH'"'"'(1) << (LOW + 4));/' $< > $@
+	@if cmp -s $< $@; then echo "check-angle-proof-mutant FAIL: the first y sum could not be changed"; rm -f $@; exit 1; fi
+
+check-angle-proof-mutant: $(ANGLE_SUM_MUTANT_DIR)/tsa_header_angle.sv
+	$(call expect_failure,check-angle-proof-mutant,ANGLE_SOURCE=$< ANGLE_PROOF_CYCLES=6 ANGLE_PROOF_DIR=$(ANGLE_SUM_MUTANT_DIR)/proof scripts/check_angle_proof.sh)
 
 # Two counter mutants of r33's draw survive the system bench, which never reaches 32,768 delivered or 4,096
 # truncated frames. The counter unit bench must catch both.

@@ -8,6 +8,7 @@ harness=tests/angle/angle_step_equivalence.sv
 work=${ANGLE_PROOF_DIR:-build/checks/angle_proof}
 time_limit=${ANGLE_PROOF_TIMEOUT:-7200}
 jobs=${ANGLE_PROOF_JOBS:-8}
+steps=${ANGLE_PROOF_CYCLES:-0 1 2 3 4 5 6 7}
 
 fail() {
     echo "$check FAIL: $*"
@@ -49,7 +50,7 @@ for widths in 16:28 17:32; do
 
     # cycles 0 to 6 while running, and 7 for the idle unit, each a miter whose one output is high where the
     # conditions hold and some next state differs
-    for cycle in 0 1 2 3 4 5 6 7; do
+    for cycle in $steps; do
         name=width${width}_cycle$cycle
         yosys -q -l "$work/$name.yosys.log" -p "
             read_verilog $everted
@@ -86,4 +87,4 @@ for name in "${cases[@]}"; do
         fail "$name: no verdict (status $status, see $work/$name.log)"
     fi
 done
-echo "$check PASS: one step equals the frozen step's next state in all $passed cases (WIDTH 16 and 17, cycles 0 to 6 and idle), for first sums within the working width"
+echo "$check PASS: one step equals the frozen step's next state in all $passed cases (WIDTH 16 and 17, cycles $steps, 7 being idle), for first sums within the working width"
