@@ -268,42 +268,33 @@ SIGNOFF_CONFIG ?= signoff/tatoosh_tsa.toml
 early: $(FLOW_DIR)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_DIR)/early
 
-# The whole sign-off: release 1.0's build and both ECOs, the sign-off command on each with its figures
-# recorded, the own checks of each release's layout and views, and the RTL checks once. Every part runs, and
-# the target fails when any part failed. A sign-off run holds up to 39 GiB in its first half hour and about
-# 28 GiB after it (run record r45), so the three run one after another, and the builds, views and own checks
-# run beside them. The ECO stages wait for memory (eco/eco.mk).
+# The whole sign-off: the build, the sign-off command on it with its figures recorded, the own checks of its
+# layout and views, and the RTL checks. Every part runs, and the target fails when any part failed. The
+# sign-off run holds up to 39 GiB in its first half hour (run record r45), and the views and own checks
+# run beside it.
 SIGNOFF_OUT ?= $(FLOW_DIR)/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_PARALLEL ?= 3
 # a full run renews runs/signoff.csv, which the record check holds later runs to
 SIGNOFF_RECORD ?= --record
 
-.PHONY: signoff signoff-1.0 signoff-run-1.0 layout-checks-1.0
+.PHONY: signoff signoff-run layout-checks-release
 signoff:
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target SIGNOFF_SERIAL=1 \
-		rtl-checks signoff-1.0 timing-eco-signoff power-eco-signoff
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target rtl-checks signoff-run layout-checks-release
 
-# The layout checks of a release: its folder, the database that the fanout check reads and a placed database
-# for the floorplan check besides the final one, if any. The release's databases are never remade here.
-define release_checks
-	@status=0; \
-	$(MAKE) --no-print-directory -k layout-checks FLOW_DIR=$(1) CHECK_DIR=$(1)/checks \
-		PLACED_ODB=$(FLOW_DIR)/3_2_place.odb FANOUT_ODB=$(2) SCAN_REPORT=$(FLOW_DIR)/reports/scan_chains.txt \
-		CHECK_FLOORPLAN_DB=$(1)/6_final.odb -o $(1)/6_final.odb -o $(FLOW_DIR)/3_2_place.odb || status=1; \
-	$(if $(3),$(MAKE) --no-print-directory check-floorplan CHECK_FLOORPLAN_DB=$(3) -o $(3) || status=1;) \
-	if [ $$status -ne 0 ]; then echo "make $@: FAILED, see the checks above"; fi; \
-	exit $$status
-endef
-
-signoff-1.0: signoff-run-1.0 layout-checks-1.0
-
-signoff-run-1.0: gds
+signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
 		-D synth=$(FLOW_DIR)/1_synth.v -D odb=$(FLOW_DIR)/6_final.odb -D gds=$(FLOW_DIR)/6_final.gds
 
-layout-checks-1.0: gds views $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png
-	$(call release_checks,$(FLOW_DIR),$(FLOW_DIR)/3_2_place.odb,$(FLOW_DIR)/3_2_place.odb)
+# the layout checks on the final database and views, with the fanout check on the placed database and the
+# floorplan check on both
+layout-checks-release: gds views $(FLOW_DIR)/placed.png $(FLOW_DIR)/routed.png
+	@status=0; \
+	$(MAKE) --no-print-directory -k layout-checks CHECK_DIR=$(FLOW_DIR)/checks CHECK_FLOORPLAN_DB=$(FLOW_DIR)/6_final.odb \
+		-o $(FLOW_DIR)/6_final.odb -o $(FLOW_DIR)/3_2_place.odb || status=1; \
+	$(MAKE) --no-print-directory check-floorplan -o $(FLOW_DIR)/3_2_place.odb || status=1; \
+	if [ $$status -ne 0 ]; then echo "make $@: FAILED, see the checks above"; fi; \
+	exit $$status
 
 # The release bars, where nothing may be open, need a run of their own, since the command writes no record
 # in a release run. It reads the same build, so it can run beside make signoff once the views exist.
@@ -328,4 +319,3 @@ check-floorplan-bad: $(FLOW_DIR)/3_1_global_place.odb
 # own checks the sign-off command does not make
 include flow/checks.mk
 include flow/reports.mk
-include eco/eco.mk
