@@ -17,7 +17,7 @@ CHECK_FAST_EARLY_VIEW ?= $(CHECK_VIEW_DIR)/$(DESIGN_TOP)_fast_early.lib
 
 .PHONY: checks checks-selftest
 .PHONY: check-xprop check-fanout check-clock check-scan check-angle-proof check-angle-bench check-counter-bench check-views
-.PHONY: check-xprop-selftest check-fanout-selftest check-clock-selftest check-scan-selftest check-views-selftest
+.PHONY: check-xprop-selftest check-xprop-copy-selftest check-fanout-selftest check-clock-selftest check-scan-selftest check-views-selftest
 .PHONY: check-angle-proof-selftest check-angle-bench-selftest check-angle-bench-mutant check-angle-proof-mutant
 .PHONY: check-counter-bench-mutant-delivered check-counter-bench-mutant-truncated
 .PHONY: check-miss-limit check-miss-limit-unmended
@@ -25,7 +25,7 @@ CHECK_FAST_EARLY_VIEW ?= $(CHECK_VIEW_DIR)/$(DESIGN_TOP)_fast_early.lib
 checks: check-xprop check-fanout check-clock check-scan check-angle-proof check-angle-bench check-counter-bench \
 	check-miss-limit check-views
 
-checks-selftest: check-xprop-selftest check-fanout-selftest check-clock-selftest check-scan-selftest \
+checks-selftest: check-xprop-selftest check-xprop-copy-selftest check-fanout-selftest check-clock-selftest check-scan-selftest \
 	check-angle-proof-selftest check-angle-bench-selftest check-angle-bench-mutant check-angle-proof-mutant \
 	check-counter-bench-mutant-delivered check-counter-bench-mutant-truncated check-miss-limit-unmended \
 	check-views-selftest
@@ -33,6 +33,7 @@ checks-selftest: check-xprop-selftest check-fanout-selftest check-clock-selftest
 # the RTL checks need no layout; the layout checks read the final and placed databases and the views
 .PHONY: rtl-checks layout-checks
 rtl-checks: check-xprop check-angle-proof check-angle-bench check-counter-bench check-miss-limit check-xprop-selftest \
+	check-xprop-copy-selftest \
 	check-angle-proof-selftest check-angle-bench-selftest check-angle-bench-mutant check-angle-proof-mutant \
 	check-counter-bench-mutant-delivered check-counter-bench-mutant-truncated check-miss-limit-unmended
 
@@ -106,6 +107,11 @@ check-xprop-selftest:
 		exit 1; \
 	fi
 	$(call expect_failure,check-xprop-selftest,XPROP_ROOT=$(XPROP_BAD_DIR) XPROP_DIR=$(XPROP_BAD_DIR)/sim scripts/check_xprop.sh)
+
+# the Icarus copy of a source with packed-array parameters, with one table read shifted, must fail its proof
+check-xprop-copy-selftest:
+	$(call expect_failure,check-xprop-copy-selftest,XPROP_DIR=$(CHECK_DIR)/xprop_copy_bad \
+		XPROP_COPY_EDIT="/sine_base |=/s/13 \* (part)/13 * (part + 1)/" scripts/check_xprop.sh)
 
 check-fanout-selftest:
 	$(call expect_failure,check-fanout-selftest,FANOUT_ODB=$(FANOUT_ODB) FANOUT_LIMIT=1 $(OPENROAD) scripts/check_fanout.tcl)

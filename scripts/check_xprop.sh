@@ -50,6 +50,61 @@ done
 
 mkdir -p "$work"
 
+# Icarus 13 reads no packed-array parameter, so a source that has one is read from a copy with each such
+# parameter as a flat vector, which Yosys proves equal to the source before the simulation.
+copies=0
+for index in "${!files[@]}"; do
+    source=${files[$index]}
+    grep -Eq 'localparam logic \[[0-9]+:0\]\[[0-9]+:0\]' "$source" || continue
+    module=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' "$source" | head -n 1)
+    [ -n "$module" ] || fail "cannot run, no module in $source"
+    copy=$work/icarus/$(basename "$source")
+    mkdir -p "$work/icarus"
+    python3 - "$source" "$copy" <<'EOF' || fail "cannot run, $source could not be copied for Icarus"
+import re, sys
+text = open(sys.argv[1]).read()
+for rows, width, name in re.findall(r"localparam logic \[(\d+):0\]\[(\d+):0\] (\w+)", text):
+    rows, width = int(rows) + 1, int(width) + 1
+    text = text.replace(f"localparam logic [{rows - 1}:0][{width - 1}:0] {name}",
+                        f"localparam logic [{rows * width - 1}:0] {name}")
+    text = re.sub(rf"\b{name}\[([^\]]+)\]", lambda match: f"{name}[{width} * ({match.group(1)}) +: {width}]", text)
+open(sys.argv[2], "w").write(text)
+EOF
+    [ -z "${XPROP_COPY_EDIT:-}" ] || sed -i "$XPROP_COPY_EDIT" "$copy"
+    others=("${files[@]}")
+    unset "others[$index]"
+    if ! yosys -q -l "$work/icarus/$module.log" -p "
+            read_slang ${others[*]} $source --top $module
+            hierarchy -top $module
+            proc
+            flatten
+            rename $module gold
+            design -stash gold
+            read_slang ${others[*]} $copy --top $module
+            hierarchy -top $module
+            proc
+            flatten
+            rename $module gate
+            design -stash gate
+            design -copy-from gold -as gold gold
+            design -copy-from gate -as gate gate
+            proc
+            memory
+            async2sync
+            opt_clean
+            equiv_make gold gate equiv
+            hierarchy -top equiv
+            equiv_simple
+            equiv_induct
+            equiv_status -assert" > /dev/null 2>&1; then
+        grep -q "Equivalence successfully proven" "$work/icarus/$module.log" || \
+            fail "the Icarus copy of $source differs from it (see $work/icarus/$module.log)"
+    fi
+    echo "  $source read from a copy with flat parameters, proved equal by Yosys"
+    files[$index]=$copy
+    copies=$((copies + 1))
+done
+
 if ! iverilog -g2012 -DFUNCTIONAL -s tsa_xprop_tb -o "$work/xprop.vvp" "${includes[@]}" "${defines[@]}" \
         "$bench" "${files[@]}" "${models[@]}" > "$work/compile.log" 2>&1; then
     grep -v "sorry: ifnone" "$work/compile.log" | head -20
