@@ -271,7 +271,7 @@ early: $(FLOW_DIR)/3_1_global_place.odb
 # The whole sign-off: the build, the sign-off command on it with its figures recorded, the own checks of its
 # layout and views, and the RTL checks. Every part runs, and the target fails when any part failed. The
 # sign-off run holds up to 39 GiB in its first half hour (run record r45), and the views and own checks
-# run beside it.
+# run beside it. It comes first, so that make's job slots do not hold it back behind the RTL checks.
 SIGNOFF_OUT ?= $(FLOW_DIR)/signoff
 SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_PARALLEL ?= 3
@@ -280,7 +280,7 @@ SIGNOFF_RECORD ?= --record
 
 .PHONY: signoff signoff-run layout-checks-release
 signoff:
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target rtl-checks signoff-run layout-checks-release
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target signoff-run layout-checks-release rtl-checks
 
 signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) \
