@@ -210,11 +210,12 @@ MISS_LIMIT_PATCH = tests/frame_sync/without_limit_hold.patch
 
 $(MISS_LIMIT_BAD_DIR)/tsa_frame_sync.sv: rtl/tsa_frame_sync.sv $(MISS_LIMIT_PATCH)
 	@mkdir -p $(@D)
-	@if ! patch -s -r - -o $@ rtl/tsa_frame_sync.sv $(MISS_LIMIT_PATCH); then \
+	@if ! patch -s -r - -o - rtl/tsa_frame_sync.sv $(MISS_LIMIT_PATCH) > $@; then \
 		echo "check-miss-limit-unmended FAIL: $(MISS_LIMIT_PATCH) does not apply to rtl/tsa_frame_sync.sv"; \
 		rm -f $@; \
 		exit 1; \
 	fi
+	@if cmp -s rtl/tsa_frame_sync.sv $@; then echo "check-miss-limit-unmended FAIL: the hold could not be removed"; rm -f $@; exit 1; fi
 
 check-miss-limit-unmended: $(MISS_LIMIT_BAD_DIR)/tsa_frame_sync.sv
 	$(call expect_failure,check-miss-limit-unmended,FRAME_SYNC_SOURCE=$< MISS_LIMIT_DIR=$(MISS_LIMIT_BAD_DIR)/bench scripts/check_miss_limit.sh)
