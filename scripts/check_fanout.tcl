@@ -68,38 +68,37 @@ foreach register [all_registers -edge_triggered] {
 
 array set kinds {}
 proc inst_kind {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return macro
+    }
     if {[dict exists $::registers [$inst getName]]} {
         return register
     }
-    set master [$inst getMaster]
     set name [$master getName]
     if {[info exists ::kinds($name)]} {
         return $::kinds($name)
     }
-    if {[$master isBlock]} {
-        set kind macro
+    set cell [sta::find_liberty_cell $name]
+    if {$cell eq "NULL" || $cell eq ""} {
+        fail "cannot run, no Liberty cell for $name"
+    }
+    set has_output 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+            set has_output 1
+        }
+    }
+    if {!$has_output} {
+        # antenna diodes load a net but carry no logic
+        set kind none
+    } elseif {[$cell is_buffer] || [$cell is_inverter]} {
+        set kind through
+    } elseif {[regexp {_(s?lgcp|dlh|dll|sighold)} $name]} {
+        # clock gates, latches and bus holders
+        set kind state
     } else {
-        set cell [sta::find_liberty_cell $name]
-        if {$cell eq "NULL" || $cell eq ""} {
-            fail "cannot run, no Liberty cell for $name"
-        }
-        set has_output 0
-        foreach mterm [$master getMTerms] {
-            if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
-                set has_output 1
-            }
-        }
-        if {!$has_output} {
-            # antenna diodes load a net but carry no logic
-            set kind none
-        } elseif {[$cell is_buffer] || [$cell is_inverter]} {
-            set kind through
-        } elseif {[regexp {_(s?lgcp|dlh|dll|sighold)} $name]} {
-            # clock gates, latches and bus holders
-            set kind state
-        } else {
-            set kind logic
-        }
+        set kind logic
     }
     set ::kinds($name) $kind
     return $kind
