@@ -108,7 +108,8 @@ run that covers it. Bench runs are named by their plusargs.
        24-sink limit.
      - medium
      - I and Q are registered once per multiplier in the transport stage before it.
-     - ``make check-fanout`` on the r02 and r03 placements (at most 23 sinks)
+     - ``make check-fanout`` over every register of the derotation and correlation
+       pipelines, chosen by stage (run r47, at most 23 sinks)
    * - C1
      - The SOF-only frequency estimate is noisy. The identifier's mean phase lies about
        141 symbols from the SOF centre, so at 5 dB about 28% of headers turn by over

@@ -1346,12 +1346,12 @@ largest latency, which are kept in ``tsa_apb_regs``.
 Size
 ----
 
-The block is planned at 92,000 logic cells and 14,800 flip-flops with ``N_HYP`` = 2,
-the count of the release run's synthesis (run r33). This corrects the figure of
-64,000 in the limits, which the sign-off size check allows up to 1.5 times (96,000).
+The block is planned at 92,000 logic cells and 15,000 flip-flops with ``N_HYP`` = 2,
+the count of the release runs' synthesis (runs r33 and r47). This corrects the figure
+of 64,000 in the limits, which the sign-off size check allows up to 1.5 times (96,000).
 The table gives each unit at the first synthesis (run r01, with the mapper's buffers),
 at the RTL freeze (commit ``0e96054`` of run r08, synthesized again, without them) and
-in run r33, whose flow removes them.
+in runs r33 and r47, whose flow removes them.
 
 .. list-table::
    :header-rows: 1
@@ -1360,54 +1360,67 @@ in run r33, whose flow removes them.
      - r01
      - r08
      - r33
+     - r47
    * - ``tsa_correlator``
      - 15,344
+     - 12,302
      - 12,302
      - 12,302
    * - ``tsa_carrier``
      - 18,461
      - 17,972
      - 18,123
+     - 18,265
    * - ``tsa_header_collect`` with its two angle units
      - 8,338
      - 7,615
+     - 29,473
      - 29,473
    * - ``tsa_slice_decoder``
      - 9,330
      - 8,679
      - 8,762
+     - 8,762
    * - ``tsa_loops``
      - 9,898
      - 8,494
      - 8,608
+     - 8,741
    * - ``tsa_hyp_rotator``
      - 5,170
      - 4,699
      - 4,709
+     - 4,669
    * - ``tsa_egress``
      - 3,312
      - 3,041
+     - 3,039
      - 3,039
    * - ``tsa_apb_regs``
      - 2,708
      - 2,780
      - 2,651
+     - 2,651
    * - ``tsa_context``
      - 2,174
      - 1,996
+     - 1,947
      - 1,947
    * - ``tsa_frame_sync``
      - 2,009
      - 1,732
      - 1,929
+     - 1,465
    * - ``tsa_input``, ``tsa_replay``, reset synchronizers
      - 464
+     - 465
      - 465
      - 465
    * - total
      - 77,208
      - 69,775
      - 92,008
+     - 91,779
 
 Almost all of the growth since the freeze is in the header collector (7,615 to
 29,473 cells, 1,469 to 3,805 flip-flops). The second header estimate of review case

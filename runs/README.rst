@@ -454,3 +454,15 @@ picture``).
      - none
      - 0 (main and extra rules)
      - as r37, r40 and r45
+   * - r47
+     - ``e2b23be`` (flow), ``335844d`` (sign-off), ``8bad075`` (own checks)
+     - release 2.0, the revised RTL (miss limit hold, table index copies) laid out by
+       release 1.0's flow; ``make signoff``: SIGNOFF PASS, exit 2 on three own checks'
+       faults, which pass once mended; fanout 23 over every derotation and correlation
+       register (``runs/r47_rtl_revision.rst``)
+     - +0.343 (sign-off); +0.102 with the kit's Liberty; -0.018 at global route
+     - 0 (sign-off)
+     - +0.064 (sign-off)
+     - none
+     - 0 (main and extra rules)
+     - 119,469 cells, 1.963 mm2, 71%; 158.618 mW

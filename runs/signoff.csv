@@ -4,19 +4,19 @@ tatoosh_tsa,bench_decision_latency_cycles,60
 tatoosh_tsa,bench_derotate_latency_cycles,16
 tatoosh_tsa,bench_relock_symbols,218
 tatoosh_tsa,bench_symbols_per_cycle,2
-tatoosh_tsa,cell_area_um2,1.95041e+06
+tatoosh_tsa,cell_area_um2,1.96314e+06
 tatoosh_tsa,core_area_um2,3.76868e+06
 tatoosh_tsa,die_area_um2,3.85577e+06
-tatoosh_tsa,excepted_endpoints,12024
+tatoosh_tsa,excepted_endpoints,12042
 tatoosh_tsa,exceptions,18
-tatoosh_tsa,hold_slack_ns,0.075025
+tatoosh_tsa,hold_slack_ns,0.064231
 tatoosh_tsa,max_delays_ns,8.333
 tatoosh_tsa,period_ns,8.333
-tatoosh_tsa,power_mw,156.657
-tatoosh_tsa,setup_slack_ns,0.205148
-tatoosh_tsa,synth_cells,92038
-tatoosh_tsa,timed_endpoints,69263
-tatoosh_tsa,wire_length_um,5.20137e+06
+tatoosh_tsa,power_mw,158.618
+tatoosh_tsa,setup_slack_ns,0.343491
+tatoosh_tsa,synth_cells,91809
+tatoosh_tsa,timed_endpoints,69863
+tatoosh_tsa,wire_length_um,5.17106e+06
 tatoosh_tsa_eco,bench_cycles,15956
 tatoosh_tsa_eco,bench_decision_latency_cycles,60
 tatoosh_tsa_eco,bench_derotate_latency_cycles,16
