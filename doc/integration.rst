@@ -10,38 +10,29 @@ macros. The core runs on ``clk`` at 120 MHz and the APB on ``pclk`` at 50 MHz,
 asynchronous to each other. Function, ports and registers are defined in the
 Tatoosh-TSA specification and the Tatoosh-TSA interface specification.
 
-Every figure below names the run that gave it. Run r33 built the routed database and
-the views that these figures describe, with the header collector's CORDIC step
-redesigned. It was started as ``make signoff THREADS=8 SIGNOFF_RELEASE=--release`` from
-a clean clone of commit ``bee166f``, with ``build`` linked to an empty folder. The build
-stopped twice and was continued in place after flow fixes at ``46ba97e``, and no flow
-input changed after that commit. The stages from the routed repair on ran from a clean
-clone at ``80224a7``, which differs from ``46ba97e`` only in documents and own check
-scripts that no stage reads. The sign-off command refuses ``--record`` and
-``--release`` in one run, so sign-off ran on the same build with make's own command
-line and ``--record`` at commit ``fca5312``, which only emptied ``signoff/pending``.
-It gave SIGNOFF PASS at ``tatoosh_tsa``, with every check passed, DRC and LVS among
-them, and every own script passed. The release run with ``--release``
-(``make release``) followed as run r37 at commit ``10cfcad``, after r33's build folder
-was lost with its machine: it rebuilt that build from the same flow inputs at the same
-thread count, with r33's stage figures and byte-identical layout pictures, and gave
-SIGNOFF PASS with the release bars. The views handed off are r37's, built from it by the same scripts as r33's. Figures
-at the fast corner are estimates, for the reason given under Views. Earlier editions of
-these notes gave r32's figures. Release 1.1 (run r40, a timing ECO) and release 1.2 (run r45, a
-power ECO) are changes to that database, and the figures that are theirs name their
-run. The newest views are release 1.2's (``build/eco_1_2/views``), whose power goal is open. Run r46, one
-``make signoff`` from a clean clone of ``8b05e0f``, rebuilt all three releases with
-byte-identical netlists and the same recorded figures, and every own script passed on
-each, so the figures here hold for that build too.
+These notes describe release 2.0, and every figure below names the run that gave it.
+Run r47 built the routed database and the views of release 2.0 (``build/flow/views``)
+with the flow of release 1.0 unchanged, from RTL in which frame sync and the
+derotation's table index were revised. The layout was built by ``make gds THREADS=8``
+from commit ``e2b23be``, whose flow inputs are those of ``335844d``. Then
+``make signoff THREADS=8``, started from a clean clone of ``335844d`` with ``build``
+linked to that build, wrote the views and ran the sign-off command with ``--record``
+and the own checks. The sign-off command gave SIGNOFF PASS at ``tatoosh_tsa``, with
+every check passed, DRC and LVS among them. Every own check passed. Three of them
+(``check-fanout``, its self-test and ``check-miss-limit-unmended``) stopped in that run
+on faults of their own scripts, and passed on the same build at commit ``8bad075``
+once the scripts were mended. Figures at the fast corner are estimates, for the reason
+given under Views. Releases 1.0 to 1.2 are superseded, and
+they are described in the README, section Earlier releases.
 
 Outline and pins
 ----------------
 
 The die is 2475.84 x 1557.36 um with the long side east-west. The core is 2455.68 x
 1534.68 um, inset by 10.08 um at the west and east edges and by 11.34 um at the south
-and north edges (r33, floorplan report). Pin positions below are the pin centres,
+and north edges (r47, floorplan report). Pin positions below are the pin centres,
 measured from the die's southwest corner along the edge (y on the west and east edges,
-x on the north and south edges), as read from the LEF of r33.
+x on the north and south edges), as read from the LEF of r47.
 
 .. list-table::
    :header-rows: 1
@@ -90,9 +81,9 @@ x on the north and south edges), as read from the LEF of r33.
      - 75.6 per supply
 
 Signal pins are 0.20 um wide and reach 0.72 um into the die, at a pitch of two
-routing tracks of their layer. In the LEF of r33 every one of the 121 pins on the west
+routing tracks of their layer. In the LEF of r47 every one of the 121 pins on the west
 and east edges is on Metal3 and every one of the 107 pins on the north and south edges
-on Metal4. The LEF check of r33 (``views_lef.txt``) found the size equal to the die,
+on Metal4. The LEF check of r47 (``views_lef.txt``) found the size equal to the die,
 230 pins for the 230 ports of the database, every signal pin with the layer and shape
 that the database holds, and every interface on the edge and layer of the table.
 
@@ -102,16 +93,16 @@ with its west edge facing its front end and its east edge facing the demapper. T
 ``clk`` pin sits near the southwest corner, so the divider beside the ADC interface
 can reach it with a short wire.
 
-Input capacitance in the slow Liberty view of r33 is at most 0.0322 pF on a signal pin
-(``s_axis_tdata[19]``) and 0.020 pF on ``clk``, but 0.122 pF on ``pclk`` and 0.125 pF on
-``test_mode``.
+Input capacitance in the slow late Liberty view of r47 is at most 0.0231 pF on a signal
+pin (``apb_pwdata[14]``) and 0.020 pF on ``clk``, but 0.134 pF on ``pclk`` and 0.069 pF
+on ``test_mode``.
 
 Clocks and resets
 -----------------
 
-The clock figures of r33 are below. Insertion is the late arrival at the latest of all
-14,135 ``clk`` sinks, SRAM clock pins included, measured from the ``clk`` pin by
-``scripts/check_clock_tree.tcl`` (``make check-clock``) on the r33 database. At the
+The clock figures of r47 are below. Insertion is the late arrival at the latest of all
+14,282 ``clk`` sinks, SRAM clock pins included, measured from the ``clk`` pin by
+``scripts/check_clock_tree.tcl`` (``make check-clock``) on the r47 database. At the
 fast corner the same script was given the fast cell and SRAM Liberty in
 ``SLOW_CELL_LIB`` and ``SLOW_MACRO_LIBS`` and the typical or fast SPEF of the views.
 The mean arrivals are midway between early and late, as the port budgets count them.
@@ -124,94 +115,97 @@ The mean arrivals are midway between early and late, as the port budgets count t
      - fast corner (estimate)
      - run and source
    * - insertion, nominal RC
-     - 2.110
-     - 1.108
-     - r33, ``check_clock_tree.tcl`` on ``6_final.spef`` (slow) and
+     - 2.284
+     - 1.261
+     - r47, ``check_clock_tree.tcl`` on ``6_final.spef`` (slow) and
        ``tatoosh_tsa_typ.spef`` (fast)
    * - insertion, maximum or minimum RC
-     - 2.206
-     - 1.052
-     - r33, ``check_clock_tree.tcl`` on ``6_final_slow.spef`` (slow) and
+     - 2.391
+     - 1.202
+     - r47, ``check_clock_tree.tcl`` on ``6_final_slow.spef`` (slow) and
        ``tatoosh_tsa_fast.spef`` (fast)
    * - skew over all sinks, nominal RC
-     - 0.362
-     - 0.227
-     - r33, as insertion at nominal RC
+     - 0.429
+     - 0.347
+     - r47, as insertion at nominal RC
    * - skew over all sinks, maximum or minimum RC
-     - 0.383
-     - 0.206
-     - r33, as insertion at maximum or minimum RC
-   * - mean arrival over all 14,126 ``clk`` registers
-     - 1.917
-     - 0.893
-     - r33 sign-off (``clock_arrival``)
+     - 0.463
+     - 0.323
+     - r47, as insertion at maximum or minimum RC
+   * - mean arrival over all 14,273 ``clk`` registers
+     - 1.950
+     - 0.897
+     - r47 sign-off (``clock_arrival``)
    * - mean arrival at the 150 symbol input registers
-     - 1.978
-     - 0.945
-     - r33, ``views_func.txt``
+     - 2.034
+     - 0.970
+     - r47, ``views_func.txt``
    * - mean arrival at the 76 registers behind ``m_axis_tready``
-     - 1.835
-     - 0.858
-     - r33, ``views_func.txt``
+     - 1.927
+     - 0.881
+     - r47, ``views_func.txt``
    * - mean arrival at the 66 egress output registers
-     - 1.835
-     - 0.857
-     - r33, ``views_func.txt``
+     - 1.926
+     - 0.881
+     - r47, ``views_func.txt``
    * - clock tree path of ``clk`` in the Liberty views, min to max
-     - 1.632 to 2.046
-     - 0.750 to 0.988
-     - r33 views
+     - 1.717 to 2.221
+     - 0.776 to 1.133
+     - r47 views
    * - mean arrival over all 680 ``pclk`` registers
-     - 1.513
-     - 0.656
-     - r33 sign-off (``clock_arrival``)
+     - 1.527
+     - 0.660
+     - r47 sign-off (``clock_arrival``)
    * - mean arrival at the 417 APB input registers
-     - 1.382
-     - 0.594
-     - r33, ``views_func.txt``
+     - 1.380
+     - 0.590
+     - r47, ``views_func.txt``
    * - mean arrival at the 34 APB output registers
-     - 1.494
-     - 0.641
-     - r33, ``views_func.txt``
+     - 1.493
+     - 0.647
+     - r47, ``views_func.txt``
    * - clock tree path of ``pclk`` in the Liberty views, min to max
-     - 1.051 to 1.545
-     - 0.485 to 0.722
-     - r33 views
+     - 1.038 to 1.573
+     - 0.477 to 0.741
+     - r47 views
 
-The skew of r33 is within the specification's limit of 0.6 ns at both corners and
-every RC measured, and ``make check-clock`` passes on the r33 database. At maximum RC
-the earliest sinks (1.823 ns) are the registers of ``u_header_collect.sof_symbol`` on
-the tree branch ``clk_branch_2_1`` (1,374 sinks), and the latest (2.206 ns) are
-registers of ``u_header_collect.stream_phase`` on ``clk_branch_1_1`` (1,435 sinks). The
-flow's final report of r33 shows the same two extremes on these branches.
+The skew of r47 is within the specification's limit of 0.6 ns at both corners and
+every RC measured, and ``make check-clock`` passes on the r47 database. At maximum RC
+the earliest sinks (1.927 ns) are registers of ``u_correlator.pending_theta`` behind
+the clock gate ``u_correlator.u_pending_gate`` (67 sinks), and the latest (2.391 ns)
+are registers of ``u_header_collect.delay_data`` and ``u_hyp_rotator`` on the tree
+branch ``clk_branch_0_0`` (1,479 sinks). The flow's final report of r47 shows the same
+two extremes.
 
-In mode ``func`` the port registers of each clock lie within 0.126 ns (``clk``) and
-0.238 ns (``pclk``) of the clock's mean at the slow corner, against limits of 0.5 and
-0.6 ns (r33 sign-off, ``clocks``). In mode ``shift``, where the limit is 1.2 ns, the
-figures are 0.126 ns and 0.238 ns. The clock slew at the register clock pins is at most
-76.2 ps at the typical corner, against 150 ps (r33 sign-off, ``clocks``).
+In mode ``func`` the port registers of each clock lie within 0.302 ns (``clk``) and
+0.252 ns (``pclk``) of the clock's mean at the slow corner, against limits of 0.5 and
+0.6 ns (r47 sign-off, ``clocks``). The ``clk`` figure is set by the symbol input
+registers of ``u_input`` (``rotator_data_copy[10]`` at 2.252 ns). In mode ``shift``,
+where the limit is 1.2 ns, the figures are 0.302 ns and 0.254 ns. The clock slew at the
+register clock pins is at most 87.9 ps at the typical corner, against 150 ps (r47
+sign-off, ``clocks``).
 
 ``clk`` is the ADC clock divided by eight. The budgets of the symbol input and of the
-egress port count from the mean arrival of ``clk`` at the block's registers, 1.917 ns
-after the ``clk`` pin at the slow corner and 0.893 ns at the fast corner (an estimate),
-both from the r33 sign-off. The chip's divider must therefore clock the front end's
+egress port count from the mean arrival of ``clk`` at the block's registers, 1.950 ns
+after the ``clk`` pin at the slow corner and 0.897 ns at the fast corner (an estimate),
+both from the r47 sign-off. The chip's divider must therefore clock the front end's
 launch registers that much later than it clocks the block's ``clk`` pin, at every
 corner. In the chip's clock tree the ``clk`` pin is a sink with its own insertion delay,
 which the Liberty views carry as the clock tree path of ``clk``. A launch that comes
 later than the block's registers uses up the block's setup slack on the symbol input
-(1.842 ns at the slow corner, r33 sign-off, port report). A launch that comes earlier
-uses up its hold slack (0.172 ns at the fast corner, r33 sign-off, port report, an
+(1.500 ns at the slow corner, r47 sign-off, port report). A launch that comes earlier
+uses up its hold slack (0.165 ns at the fast corner, r47 sign-off, port report, an
 estimate) plus the front end's minimum clock-to-output, which the constraints take as
 zero. The demapper's registers on ``m_axis`` must be clocked the same way. There the
-setup slack at the slow corner is 1.096 ns on ``m_axis_tready`` and 2.587 ns on the
-egress outputs (r33 sign-off, port report). The block's own insertion stays 0.494 ns
-below the cap of 2.7 ns that matches the front end's launch registers (2.206 ns at
-maximum RC, r33).
+setup slack at the slow corner is 1.108 ns on ``m_axis_tready`` and 2.454 ns on the
+egress outputs (r47 sign-off, port report). The block's own insertion stays 0.309 ns
+below the cap of 2.7 ns that matches the front end's launch registers (2.391 ns at
+maximum RC, r47).
 
 ``pclk`` comes from the chip's APB clock at 50 MHz and needs no relation to ``clk``,
 since every crossing is synchronized inside the block. Its budgets count from the mean
-``pclk`` arrival (1.513 ns at the slow corner and 0.656 ns at the fast corner as an
-estimate, r33 sign-off), so the APB master's registers must be clocked that much after
+``pclk`` arrival (1.527 ns at the slow corner and 0.660 ns at the fast corner as an
+estimate, r47 sign-off), so the APB master's registers must be clocked that much after
 the ``pclk`` pin.
 
 Both resets are low active, may be asserted at any time, alone or together, and are
@@ -252,33 +246,18 @@ input is driven by ``sg13g2_buf_4``, outputs are loaded with 15 fF, and the egre
 outputs with 25 fF.
 
 Both files load the egress interface with ``set_load 0.025 [get_ports m_axis_*]``, and
-the pattern also matches the input ``m_axis_tready``. The files are frozen as release
-1.0's inputs, so the load stays in every ECO release, and the next base-layer
-revision will load only the 67 egress outputs. No cell inside the block sees the load.
-It slows only the modelled driver of that input, whose net grows from 6.97 fF to
-31.97 fF at the slow corner, and with it the port's transition (0.073 ns instead of
-0.038 ns) and the input buffer behind the port. The table gives the worst slack of the
-paths from ``m_axis_tready`` on release 1.1's layout and sign-off parasitics (r40, the
-platform's Liberty), with the frozen constraints and with a copy that loads only the
-outputs. The load makes the constraints pessimistic for setup by 0.052 ns at the slow
-corner and 0.019 ns at the fast corner, and optimistic for hold by 0.040 ns and
-0.017 ns. Mode ``shift`` shows the same differences. Without the load, hold still has
-0.613 ns at the slow corner and 0.186 ns at the fast corner, so no result changes. The
-sign-off command judges ``load_ff`` on outputs only, and its timing and power runs apply
-the load on ``m_axis_tready`` as written.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - setup slack, frozen and outputs only (ns)
-     - hold slack, frozen and outputs only (ns)
-   * - slow
-     - 1.096, 1.148
-     - 0.654, 0.613
-   * - fast (estimate)
-     - 2.802, 2.821
-     - 0.203, 0.186
+the pattern also matches the input ``m_axis_tready``. Release 2.0 keeps release 1.0's
+constraints unchanged, so the load stays on that input. No cell inside the block sees
+the load. It slows only the modelled driver of that input and the input buffer behind
+the port. On release 1.1's layout (run r40, sign-off parasitics, the platform's
+Liberty) the driver's net grew from 6.97 fF to 31.97 fF at the slow corner and the
+port's transition from 0.038 ns to 0.073 ns. Against a copy of the constraints that
+loads only the outputs, the load made them pessimistic for setup by 0.052 ns at the
+slow corner and 0.019 ns at the fast corner, and optimistic for hold by 0.040 ns and
+0.017 ns, in both modes (the fast-corner figures are estimates). These differences were not measured on r47, whose hold slack
+on ``m_axis_tready`` at the fast corner is 0.179 ns (r47 sign-off, port report, an
+estimate). The sign-off command judges ``load_ff`` on outputs only, and its timing and
+power runs apply the load on ``m_axis_tready`` as written.
 
 Port timing
 -----------
@@ -295,13 +274,13 @@ the APB. Because the minimum external delays are zero, an input meets hold when 
 hold plus the hold uncertainty of 0.05 ns is at most the mean arrival, and an output
 when its minimum clock-to-output exceeds the mean arrival by at least 0.05 ns.
 
-The table gives the worst pin of each interface in the Liberty views of release 1.2
-(run r45, ``views_liberty.txt``, late view for setup and clock-to-output, early view for
+The table gives the worst pin of each interface in the Liberty views of r47
+(``views_liberty.txt``, late view for setup and clock-to-output, early view for
 hold and minimum clock-to-output, without port loads) and the worst slack of the same
 ports with derates, uncertainty, loads and the budgets, setup at the slow corner and
 hold at the fast corner. The slacks come from the port report
-(``make power-eco-port-report``, ``scripts/port_report.tcl``), which times the ports of
-each interface on the r45 sign-off run's layout, parasitics and effective constraints of
+(``make port-report``, ``scripts/port_report.tcl``), which times the ports of
+each interface on the r47 sign-off run's layout, parasitics and effective constraints of
 each corner, once with the Liberty that the flow and the views read (hand-off) and once
 with the Liberty that sign-off reads. Its sign-off figures equal the sign-off's own
 ``slack`` items wherever those name a port, and the report fails when one differs by
@@ -318,80 +297,64 @@ more than 5 ps.
      - hold slack at fast (estimate), hand-off and sign-off (ns)
    * - ``s_axis`` inputs
      - 3.3 ns input delay
-     - setup 0.329, hold 0.869
-     - setup -0.155, hold 0.577
-     - 2.254, 2.336
-     - 0.136, 0.180
+     - setup 1.074, hold 0.820
+     - setup 0.232, hold 0.579
+     - 1.447, 1.500
+     - 0.127, 0.165
    * - ``m_axis_tready``
      - 4.2 ns input delay
-     - setup 0.714, hold 1.047
-     - setup 0.156, hold 0.570
-     - 0.913, 1.038
-     - 0.158, 0.203
+     - setup 0.607, hold 1.142
+     - setup 0.127, hold 0.591
+     - 0.990, 1.108
+     - 0.140, 0.179
    * - ``m_axis`` outputs
      - 4.2 ns output delay
-     - clock-to-output 3.114, minimum 2.331
-     - clock-to-output 1.293, minimum 1.054
-     - 2.589, 2.590
-     - 0.140, 0.140
+     - clock-to-output 3.278, minimum 2.410
+     - clock-to-output 1.344, minimum 1.074
+     - 2.450, 2.454
+     - 0.154, 0.157
    * - APB inputs
      - 9 ns input delay
-     - setup 7.809, hold 0.246
-     - setup 2.503, hold 0.230
-     - 0.693, 0.847
-     - 0.215, 0.247
+     - setup 7.621, hold 0.080
+     - setup 2.435, hold 0.153
+     - 0.915, 1.047
+     - 0.293, 0.325
    * - APB outputs
      - 9 ns output delay
-     - clock-to-output 2.216, minimum 1.753
-     - clock-to-output 0.956, minimum 0.769
-     - 9.421, 9.420
-     - 0.135, 0.139
+     - clock-to-output 2.794, minimum 1.772
+     - clock-to-output 1.108, minimum 0.777
+     - 8.791, 8.798
+     - 0.155, 0.156
 
-The worst pins in release 1.2's views are ``s_axis_tdata[18]`` (setup) and
-``s_axis_tdata[41]`` (hold, slow) or ``s_axis_tdata[11]`` (hold, fast),
-``m_axis_tdata[11]`` (clock-to-output) and ``m_axis_tdata[14]`` (minimum),
-``apb_paddr[4]`` (setup) and ``apb_penable`` (hold), and ``apb_pready``
-(clock-to-output) and ``apb_prdata[0]`` (minimum). For example, the symbol input at the
-slow corner needs 0.329 ns of setup plus the mean ``clk`` arrival of 1.917 ns, so 2.246
-ns of the 4.783 ns, which leaves 2.537 ns before derates. The r45 port report finds
-2.336 ns with them at sign-off. The symbol inputs gained 0.49 ns of setup over release
-1.1 because the ECO shortened the hold delay cells on their paths, and their hold at the
-fast corner still has 0.180 ns. The views of r33 gave 0.798 ns of setup on the symbol
-inputs and, with the port loads inside, 3.239 ns of clock-to-output on ``m_axis``.
+The worst pins in the views of r47 are ``s_axis_tkeep[0]`` (setup) and
+``s_axis_tdata[42]`` (hold), ``m_axis_tdata[7]`` (clock-to-output) and
+``m_axis_tdata[2]`` (minimum), ``apb_paddr[5]`` (setup) and ``apb_pwdata[20]`` (hold),
+and ``apb_prdata[0]`` (clock-to-output) and ``apb_prdata[4]`` (minimum), at both
+corners. For example, the symbol input at the slow corner needs 1.074 ns of setup plus
+the mean ``clk`` arrival of 1.950 ns, so 3.024 ns of the 4.783 ns, which leaves
+1.759 ns before derates. The r47 port report finds 1.500 ns with them at sign-off.
 
-Release 1.1 (run r40) changes only six cells of the slice decoder, so its views give
-the same port figures as the table above (``views_liberty.txt`` of r40 equals r33's, and
-so does its LEF). Its port report (``make timing-eco-port-report``) gives, at the slow
-corner on r40's sign-off parasitics, a worst register-to-register setup slack of
-+0.0691 ns with the kit's Liberty and +0.2983 ns with the platform's, both on
-``u_slice_decoder.level_magnitude[0][17]_reg`` to ``row_best_negative[0]_reg``, and a
-worst hold slack at the fast corner of +0.0524 ns with the kit's Liberty (an estimate)
-and +0.0750 ns with the platform's. On release 1.0 the hand-off set gives -0.0352 ns, and the sign-off
-command +0.205 ns. The interface slacks of the table are unchanged within 5 ps. Chip
-timing with either Liberty revision therefore meets 120 MHz on release 1.1's views,
-which ``make timing-eco`` builds into ``build/eco_1_1/views``.
-
-Release 1.2 (run r45) gives, at the slow corner on r45's sign-off parasitics, a worst
-setup slack of +0.0672 ns with the kit's Liberty and +0.2966 ns with the platform's, on
-the same slice decoder path, and a worst hold slack at the fast corner of +0.0464 ns
-with the kit's Liberty (an estimate, on the scan path to
-``u_apb_regs.status_copy[121]_reg/SCD``) and +0.0706 ns with the platform's. Its views
-are built by ``make power-eco`` into ``build/eco_1_2/views``.
+The port report of r47 also gives, at the slow corner on the sign-off parasitics, a
+worst internal setup slack of +0.1020 ns with the kit's Liberty, on
+``u_header_collect.header_frequency[1]_reg`` to ``stream_phase[23]_reg``, and
++0.3435 ns with the platform's, on the read of ``u_replay.u_lane1_ram`` into
+``u_replay.capture[41]_reg``. Its worst hold slack at the fast corner, an estimate, is
++0.0469 ns with the kit's Liberty and +0.0642 ns with the platform's, both on
+``u_input.replay_data_copy[13]_reg`` to the data input of ``u_replay.u_lane0_ram``.
+Chip timing with either Liberty revision therefore meets 120 MHz on the views of
+release 2.0, which ``make views`` builds into ``build/flow/views``.
 
 The views are characterised from the kit's cell Liberty (revision 0.1.4), which the flow
 reads. The sign-off command reads the OpenROAD platform's copies of the same libraries
-(revision 0.1.3), whose delays are lower. On the r33 views the worst internal setup
-slack at the slow corner is -0.035 ns, from
-``u_slice_decoder.level_magnitude[0][31]_reg`` to ``row_best_magnitude[0][6]_reg``
-(``views_func.txt``), the same figure as the flow's final report. Sign-off finds 0.205
-ns at its worst setup endpoint at the slow corner (r33 sign-off, ``slack``), and the
-views' worst path has 0.222 ns with the platform's Liberty, so the views are the more
-pessimistic. From the launching clock pin to ``row_best_magnitude[0][6]_reg/D`` that
-path takes 7.817 ns with the kit's Liberty and 7.582 ns with the platform's, 3.0% less
-(r33, timing reports of the path on the sign-off run's layout, parasitics and
-constraints at the slow corner, once with each Liberty). The worst setup path from or to
-a register of the header angle units has 0.221 ns with the kit's Liberty and 0.511 ns at
-sign-off (r33, port report, the lower of ``angle_units_from`` and ``angle_units_to``).
+(revision 0.1.3), whose delays are lower. On the r47 views the worst internal setup
+slack at the slow corner is 0.102 ns, from ``u_header_collect.header_frequency[1]_reg``
+to ``stream_phase[23]_reg`` (``views_func.txt``), the same figure as the flow's final
+report. Sign-off finds 0.343 ns at its worst setup endpoint at the slow corner (r47
+sign-off, ``slack``), so the views' worst path has at least that much with the
+platform's Liberty, and the views are the more pessimistic. The worst setup path from
+or to a register of the header angle units has 0.258 ns with the kit's Liberty and
+0.528 ns at sign-off (r47, port report, the lower of ``angle_units_from`` and
+``angle_units_to``).
 
 Power
 -----
@@ -403,14 +366,14 @@ to TopMetal1, and Metal5 straps cross the SRAMs' Metal4 supply pins. The chip gr
 connects from above with horizontal TopMetal2 straps crossing every TopMetal1 strap,
 with TopVia2 at each crossing. TopMetal2 is free over the whole block.
 
-The block's static drop at r33 is 0.152% on ``VDD`` (1.82 mV) and 0.136% on ``VSS``
-(1.63 mV), on the sustained workload's activity at the typical corner (156.7 mW, about
-131 mA at 1.2 V), with ideal supplies on all 33 pin shapes of each rail (r33 sign-off,
+The block's static drop at r47 is 0.184% on ``VDD`` (2.20 mV) and 0.106% on ``VSS``
+(1.27 mV), on the sustained workload's activity at the typical corner (158.6 mW, about
+132 mA at 1.2 V), with ideal supplies on all 33 pin shapes of each rail (r47 sign-off,
 ``power`` and ``ir``). The drops of the block and the chip add, and the requirement of
 2.5% a rail covers their sum. The specification allots the block 0.5% a rail, so the
 chip's grid, from its supply pads to the block's TopMetal1 straps, may drop at most 2.0%
-at each instance. With the block's measured drop at r33 the sum would stay within 2.5%
-up to a chip drop of 2.35% on ``VDD`` and 2.36% on ``VSS``, but the allotment is what
+at each instance. With the block's measured drop at r47 the sum would stay within 2.5%
+up to a chip drop of 2.31% on ``VDD`` and 2.39% on ``VSS``, but the allotment is what
 the chip should design to.
 
 Because the block's figure takes each strap as ideal over its length, the drop along
@@ -422,151 +385,130 @@ The workload power below is the sign-off's ``power`` figure, at the typical corn
 workload (``test=workload``, 132,983 ns, ``clk`` at 120 MHz and ``pclk`` at 50 MHz).
 ``make power-report`` recomputes it from a sign-off run's database, SPEF, activity and
 Liberty, checks the total against the run's own figure and breaks it down
-(``scripts/power_report.tcl``, run records r41 and r45). A chip with two instances
-budgets twice the figure of the release it takes. The SRAM figures rest on the kit's
-typical SRAM Liberty and are estimates.
+(``scripts/power_report.tcl``). A chip with two instances budgets twice the figure.
+The SRAM figures rest on the kit's typical SRAM Liberty and are estimates.
 
-Release 1.1 draws 156.657 mW on the workload (r40, the same as release 1.0) and release
-1.2 draws 156.335 mW (r45), so two instances take 313.3 mW and 312.7 mW. Leakage is
-0.026 mW at the typical corner. In the group table, a cell is in the clock network when
-one of its outputs carries ``clk`` or ``pclk``, and a cell's switching power is that of
-the net it drives, so the clock nets are counted with the clock buffers. Inserted
-buffers are the buffers and delay cells that repair, hold repair, port buffering and the
-ECOs added outside the clock network.
+Release 2.0 draws 158.618 mW on the workload (r47 sign-off, ``power``), so two
+instances take 317.2 mW. Leakage is 0.027 mW at the typical corner. The tables below
+are from ``make power-report`` on the r47 sign-off run, which recomputes the same total.
+In the group table, a cell is in the clock network when one of its outputs carries
+``clk`` or ``pclk``, and a cell's switching power is that of the net it drives, so the
+clock nets are counted with the clock buffers. Inserted buffers are the buffers and
+delay cells that the flow's repair, hold repair, port buffering and routed repair steps
+added outside the clock network.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - cells
-     - release 1.1, internal and switching (mW)
-     - release 1.1, total (mW)
-     - release 1.2, total (mW)
+     - r47, internal and switching (mW)
+     - r47, total (mW)
    * - clock buffers and inverters
-     - 2,811
-     - 20.048 and 14.286
-     - 34.337
-     - 34.336
+     - 2,861
+     - 20.622 and 14.467
+     - 35.092
    * - clock gates
      - 69
      - 0.077 and 0.011
      - 0.088
-     - 0.088
    * - flip-flops
-     - 14,806
-     - 65.208 and 5.059
-     - 70.278
-     - 70.264
+     - 14,953
+     - 66.234 and 5.213
+     - 71.458
    * - combinational logic
-     - 77,107
-     - 6.847 and 11.444
-     - 18.300
-     - 18.221
+     - 76,731
+     - 6.879 and 11.395
+     - 18.283
    * - inserted buffers and delay cells
-     - 12,939
-     - 1.091 and 3.147
-     - 4.240
-     - 4.016
+     - 13,056
+     - 1.202 and 3.078
+     - 4.282
    * - SRAMs of the replay buffer, two
      - 2
-     - 19.040 and 0.017
-     - 19.058
-     - 19.056
+     - 19.040 and 0.015
+     - 19.055
    * - SRAMs of the egress, two
      - 2
-     - 10.342 and 0.012
-     - 10.355
-     - 10.353
+     - 10.342 and 0.015
+     - 10.358
    * - SRAM of the context store
      - 1
      - 0.001 and 0
      - 0.001
+   * - fill, decap, tie and antenna cells
+     - 145,751
+     - 0 and 0
      - 0.001
    * - total
-     - 
-     - 122.653 and 33.977
-     - 156.657
-     - 156.335
+     - 253,426
+     - 124.397 and 34.194
+     - 158.618
 
 A cell whose name begins with a unit's instance name belongs to that unit, and so do
 the unit's SRAMs. Any other cell outside the clock network belongs to the unit of the
-nearest named register, SRAM or clock gate that its outputs reach.
+nearest named register, SRAM, clock gate or tie cell that its outputs reach.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - registers
-     - release 1.1 (mW)
-     - release 1.2 (mW)
+     - r47 (mW)
    * - clock network
      - 
-     - 34.425
-     - 34.424
+     - 35.180
    * - ``u_header_collect``
      - 3,804
-     - 27.719
-     - 27.700
+     - 27.785
    * - ``u_replay`` (19.06 mW in its SRAMs)
      - 70
-     - 20.038
-     - 19.965
+     - 20.073
    * - ``u_carrier``
      - 1,438
-     - 19.662
-     - 19.575
+     - 19.640
    * - ``u_correlator``
      - 1,607
-     - 17.404
-     - 17.360
-   * - ``u_egress`` (10.35 mW in its SRAMs)
+     - 17.455
+   * - ``u_egress`` (10.36 mW in its SRAMs)
      - 768
-     - 15.446
-     - 15.400
+     - 15.429
    * - ``u_hyp_rotator``
      - 673
-     - 6.434
-     - 6.429
+     - 6.382
    * - ``u_slice_decoder``
      - 2,698
-     - 5.293
-     - 5.273
+     - 5.248
    * - ``u_loops``
-     - 1,410
-     - 3.887
-     - 3.873
+     - 1,556
+     - 5.079
    * - ``u_context``
      - 473
-     - 2.265
-     - 2.265
+     - 2.272
    * - ``u_input``
      - 198
-     - 1.832
-     - 1.820
+     - 1.842
    * - ``u_frame_sync``
-     - 242
-     - 1.249
-     - 1.249
+     - 243
+     - 1.224
    * - ``u_apb_regs``
      - 1,421
-     - 0.922
-     - 0.922
+     - 0.915
    * - reset synchronizers and port-only logic
      - 4
-     - 0.081
-     - 0.081
+     - 0.095
 
-The cell types that draw most are the same in both releases: ``sg13g2_sdfrbpq_1``
-(14,770 flip-flops, 70.0 mW), the two-port SRAM (29.4 mW), and ``sg13g2_buf_8`` and
-``sg13g2_buf_16`` (22.8 and 11.7 mW), almost all of them in the clock tree. The 69
-clock gates (``sg13g2_slgcp_1``) hold 4,970 of the 14,806 flip-flops (33.6%). A gated
-flip-flop draws 1.43 uW on average and one on the free-running clock 6.42 uW. The
-slice decoder's row gate holds 1,920 flip-flops and is enabled 13.2% of the time, the
+The cell types that draw most in r47 are ``sg13g2_sdfrbpq_1`` (14,906 flip-flops,
+71.1 mW), the two-port SRAM (29.4 mW), and ``sg13g2_buf_8`` and ``sg13g2_buf_16``
+(23.4 and 11.9 mW), almost all of them in the clock tree. The 69 clock gates
+(``sg13g2_slgcp_1``) hold 4,970 of the 14,953 flip-flops (33.2%). A gated flip-flop
+draws 1.43 uW on average and one on the free-running clock 6.45 uW. The slice
+decoder's row gate holds 1,920 flip-flops and is enabled 13.2% of the time, the
 correlator's two line gates hold 243 and 216 and are enabled 89.9% of the time, and the
-APB block's mask and settings gates are enabled 0.0125% of the time. Of the 9,836
-free-running flip-flops, 4,229 change their output in fewer than 1% of the clock cycles
-and draw 19.74 mW. ``runs/r41_power_report.txt`` lists every gate with its enable duty.
-Release 1.2 leaves the clock gating figures as they are, within 0.02 mW.
+APB block's mask and settings gates are enabled 0.0125% of the time. Of the 9,983
+free-running flip-flops, 4,232 change their output in fewer than 1% of the clock cycles
+and draw 19.75 mW. The report of ``make power-report`` lists every gate with its enable
+duty.
 
 Test
 ----
@@ -580,32 +522,32 @@ the north edge.
 
    * - chain
      - clock
-     - flip-flops (r33)
+     - flip-flops (r47)
      - ports
-   * - 0 and 4
+   * - 0 to 6
      - ``clk``
-     - 1,765 each
+     - 1,784 each
      - ``scan_in[k]`` to ``scan_out[k]``
-   * - 1, 2, 3, 5, 6 and 7
+   * - 7
      - ``clk``
-     - 1,766 each
-     - ``scan_in[k]`` to ``scan_out[k]``
+     - 1,785
+     - ``scan_in[7]`` to ``scan_out[7]``
    * - 8
      - ``pclk``
      - 680
      - ``scan_in[8]`` to ``scan_out[8]``
 
-The lengths are those stitched by ``flow/scan_chains.tcl`` in r33 (``scan_chains.txt``),
-14,806 flip-flops in all, which are every flip-flop of the r33 netlist (14,770
-``sg13g2_sdfrbpq_1`` and 36 ``sg13g2_sdfrbpq_2``). ``scripts/check_scan_shift.py``
-(``make check-scan``) traced the same lengths in the r33 netlist and shifted 15,382
+The lengths are those stitched by ``flow/scan_chains.tcl`` in r47 (``scan_chains.txt``),
+14,953 flip-flops in all, which are every flip-flop of the r47 netlist (14,906
+``sg13g2_sdfrbpq_1`` and 47 ``sg13g2_sdfrbpq_2``). ``scripts/check_scan_shift.py``
+(``make check-scan``) traced the same lengths in the r47 netlist and shifted 15,529
 bits through the nine chains intact at 25 MHz.
 
 To shift, drive ``test_mode`` and ``scan_en`` high, hold ``rst_n`` and ``presetn`` high,
 and run ``clk`` and ``pclk`` at 25 MHz (40 ns). ``test_mode`` makes the two reset
 synchronizers pass the reset pins straight to the flip-flops, so the resets must stay
 inactive while the chains shift. ``scan_en`` selects the scan input of every
-flip-flop, enables the 69 clock gates (``sg13g2_slgcp_1``, r33) through their test
+flip-flop, enables the 69 clock gates (``sg13g2_slgcp_1``, r47) through their test
 enable and holds the memory enables of every SRAM off. The ``shift`` constraints allow
 10 ns of input and output delay on the chain ports against the mean arrival of each
 chain's clock. In mode ``func`` both ``test_mode`` and ``scan_en`` must be low.
@@ -695,7 +637,7 @@ resistances are set as sign-off sets them (``Cont`` 22.0 ohm, ``Via1`` to ``Via4
 20.0 ohm, ``TopVia1`` 4.0 ohm, ``TopVia2`` 2.2 ohm). That extraction is the typical
 SPEF. The slow and fast SPEF hold the same values under a ``*C_UNIT`` of 1.12 PF and
 0.88 PF, which is how sign-off takes the capacitance at maximum and minimum RC. For
-r33 the three files match those of the sign-off run apart from their date line.
+r47 the three files match those of the sign-off run apart from their date line.
 
 Each corner has two Liberty views. The late view holds the setup checks and the latest
 clock-to-output of every port, and the early view holds the hold checks and the earliest
@@ -718,13 +660,6 @@ SRAMs at -55 C, because the kit's fast SRAM Liberty exists only at -55 C. Sign-o
 the fast corner reads the same SRAM Liberty. Every fast-corner figure in these notes
 rests on that mixed set and is marked as an estimate.
 
-Views built before this change (releases 1.0 and 1.1 as first handed off) had one view
-a corner, written with the constraints' port loads in place. Their clock-to-output arcs
-then held the port load, which a chip's load would count a second time (0.121 ns on
-``m_axis`` and 0.072 ns on APB at the slow corner), and their hold at the outputs was
-optimistic by up to 0.050 ns. ``make views`` and ``make timing-eco`` now build every
-release's views with the corrected rules.
-
 ``make check-views`` times every port interface at both corners twice. On the flat side
 ``tatoosh_tsa.v`` is linked with the kit's cell and SRAM Liberty of the corner and that
 corner's SPEF. On the model side the corner's late and early views are instantiated
@@ -741,12 +676,9 @@ because mode ``func`` only bounds them by a maximum delay without clock latency 
 them constant. ``make check-views-selftest`` reads the fast views as the slow ones and
 the late views for hold as well, and the check must fail on both.
 
-On release 1.2's views (run r45, ``make power-eco-signoff``) every interface agrees
-within 0.001 ns at both corners, and the check passes. The self-test fails the check
-on 10 of 10 rows with the corners swapped and on 4 of 10 with the late views read for
-hold. Views rebuilt by the same rules from release 1.0's and release 1.1's databases, in
-folders of their own at commit ``beddb6f``, pass as well, and the first views of both
-releases fail it by up to 0.148 ns at the outputs.
+On the views of r47 every interface agrees within 0.001 ns at both corners, and the
+check passes. The self-test fails the check on 10 of 10 rows with the corners swapped
+and on 4 of 10 with the late views read for hold.
 
 .. list-table::
    :header-rows: 1
@@ -759,71 +691,72 @@ releases fail it by up to 0.148 ns at the outputs.
      - hold model (ns)
    * - symbol input
      - slow
-     - 4.454
-     - 4.454
-     - -0.919
-     - -0.919
+     - 3.709
+     - 3.709
+     - -0.870
+     - -0.870
    * - symbol input
      - fast
-     - 4.938
-     - 4.938
-     - -0.627
-     - -0.627
+     - 4.551
+     - 4.551
+     - -0.629
+     - -0.629
    * - ``m_axis_tready``
      - slow
-     - 3.169
-     - 3.169
-     - -1.097
-     - -1.097
+     - 3.276
+     - 3.276
+     - -1.192
+     - -1.192
    * - ``m_axis_tready``
      - fast
-     - 3.727
-     - 3.727
-     - -0.620
-     - -0.620
+     - 3.756
+     - 3.756
+     - -0.641
+     - -0.641
    * - egress output
      - slow
-     - 0.768
-     - 0.769
-     - 2.281
-     - 2.281
+     - 0.605
+     - 0.605
+     - 2.361
+     - 2.360
    * - egress output
      - fast
-     - 2.589
-     - 2.590
-     - 1.004
-     - 1.004
+     - 2.539
+     - 2.539
+     - 1.024
+     - 1.024
    * - APB input
      - slow
-     - 2.591
-     - 2.591
-     - -0.297
-     - -0.296
+     - 2.779
+     - 2.779
+     - -0.130
+     - -0.130
    * - APB input
      - fast
-     - 7.897
-     - 7.897
-     - -0.280
-     - -0.280
+     - 7.965
+     - 7.965
+     - -0.203
+     - -0.203
    * - APB output
      - slow
-     - 8.183
-     - 8.184
-     - 1.703
-     - 1.703
+     - 7.606
+     - 7.606
+     - 1.722
+     - 1.722
    * - APB output
      - fast
-     - 9.444
-     - 9.444
-     - 0.720
-     - 0.719
+     - 9.292
+     - 9.292
+     - 0.727
+     - 0.727
 
 The SDC files are written by ``write_sdc`` after the flow's constraints are read on the
 final database with the slow and fast SPEF. The port delays therefore refer to fixed
-register clock pins (``u_correlator.pending_theta[6]_reg/CLK`` for ``clk`` and
-``u_apb_regs.prdata_q[7]_reg/CLK`` for ``pclk`` at r33), chosen nearest the mean clock
-arrival at both corners. A last line sets on-chip-variation analysis, which
-``write_sdc`` leaves out and which the 5% early and late derates need.
+register clock pins (``u_carrier.g_lane[0].real_high[2]_reg/CLK`` for ``clk`` and
+``u_apb_regs.g_staged[15].g_lane[2].g_used.g_bit[18].g_flop.stored_reg/CLK`` for
+``pclk`` at r47), chosen nearest the mean clock arrival at both corners. A last line
+sets on-chip-variation analysis, which ``write_sdc`` leaves out and which the 5% early
+and late derates need.
 
 Limits of the views
 -------------------
@@ -840,24 +773,25 @@ The views leave out the following.
   not appear in the models.
 - The models' input checks are figures for a step at the port and do not follow the
   transition of a chip-level driver. With ``sg13g2_buf_4`` on every input of both sides,
-  the APB inputs at the slow corner differ from the flat netlist by up to 0.046 ns in
-  setup and 0.052 ns in hold, mostly through the 0.122 pF of ``pclk``, and
-  ``m_axis_tready`` by 0.019 ns and 0.028 ns. Inputs with tight budgets should be
-  checked flat at chip level.
+  the APB inputs of release 1.2's views (run r45) at the slow corner differed from the
+  flat netlist by up to 0.046 ns in setup and 0.052 ns in hold, mostly through the
+  input capacitance of ``pclk``, and ``m_axis_tready`` by 0.019 ns and 0.028 ns. This
+  was not measured on r47. Inputs with tight budgets should be checked flat at chip
+  level.
 
 Both netlists hold every instance of the layout, filler and antenna cells included
-(254,151 at r33). The netlist with supply pins links with warnings (STA-0201) that the
+(253,426 at r47). The netlist with supply pins links with warnings (STA-0201) that the
 supply pins of filler and antenna cells are not found, and the timer ignores those
-pins. In r33 the first 1,000 warnings, which are all that the tool prints, name only
+pins. In r47 the first 1,000 warnings, which are all that the tool prints, name only
 such cells.
 
-The release bars were applied in runs of their own: to release 1.0 in run r37
-(``make release`` on r37's rebuild of r33's build, SIGNOFF PASS with 30 checks passed)
-and to release 1.1 in run r40 (``make timing-eco-release``, SIGNOFF PASS with 31 checks
-passed). Both left out the kit's extra DRC rules, as the command does for a release of
-over 10,000 cells, and both recording runs had passed them.
+The sign-off run of r47 ran with ``--record``, which the command does not combine with
+``--release``, so the release bars need a run of their own on the same build
+(``make release``). That run leaves out the kit's extra DRC rules, as the command does
+for a release of over 10,000 cells, and the recording run of r47 passed them (862
+rules, 0 violations).
 
-The following was not run on releases 1.0 and 1.1.
+The following was not run on r47.
 
 - No constraints exist for scan capture, so its timing was not checked.
 - The IR drop of the chip's grid with two instances was not analysed.
