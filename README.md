@@ -26,7 +26,8 @@ copies of the table index, so that no register of the derotation or correlation
 pipelines drives more than 24 sinks (the loops' index registers drove up to 56). The
 flow is release 1.0's, unchanged. `make signoff` from a clean checkout of `335844d`, on
 the build of that flow, gave **SIGNOFF PASS** at `tatoosh_tsa`, 29 checks passed, DRC and LVS among them, nothing pending, with
-the figures recorded in `runs/signoff.csv`. Every own script passed on that build at
+the figures recorded in `runs/signoff.csv`, and the release bars (`make release`) then
+gave **SIGNOFF PASS** as well, 30 passed. Every own script passed on that build at
 `8bad075`: two of them, the fanout check and the miss limit case's self-test, had failed
 in the run on faults of their own and passed once mended (record r47).
 
